@@ -178,7 +178,7 @@ correction starts from zero.
 
 The residual pass of level l (l < 4) computes, at every pixel::
 
-    res(r, c) = f(r, c) - (s - 4 h(r, c))          (17-bit signed, exact)
+    res(r, c) = f(r, c) - (s - 4 h(r, c))          (20-bit signed, exact)
 
 and writes the right-hand side of level l+1::
 
@@ -195,7 +195,9 @@ The correction pass of level l (l < 4) adds the bilinear interpolation of the
 coarse heights e = h_{l+1} to h_l. For the fine pixel (r, c) with coarse parent
 (i, j) = (r >> 1, c >> 1), let di = -1 if r is even, else +1, and dj = -1 if c
 is even, else +1. With coarse values taken as e(i, j) itself outside the coarse
-grid::
+grid. A coarse value is replaced by e(i, j) when either of its indices is
+outside, so the diagonal term too falls back to e(i, j) when only one index is
+outside::
 
     p     = (9 e(i, j) + 3 e(i+di, j) + 3 e(i, j+dj) + e(i+di, j+dj) + 8) >>> 4
     h'    = sat16(h(r, c) + p)
@@ -224,7 +226,28 @@ are h_0 after the last one.
 The reference model was run on known surfaces at the default settings. The
 figures below are made by ``model/surfaces.py``, which prints them.
 
-.. surface-error-table (filled from the model run)
+The error is the height map less the true surface, with the mean of the
+difference removed, over the 16,384 pixels of the tile. The slopes are those
+that the front end measures at every pixel, at the default calibration. The
+following table is printed by ``python3 model/surfaces.py``.
+
+=================================  ==============  ==============
+surface                            max error LSB   RMS error LSB
+=================================  ==============  ==============
+tilted plane, 10 LSB/pixel in x    9.17            3.36
+bump, 2,000 LSB, sigma 8 pixels    2.63            0.92
+pit, -2,000 LSB, sigma 8 pixels    4.20            1.41
+=================================  ==============  ==============
+
+The error is set by rounding, not by the number of sweeps at level 4 (design
+review finding DR-3). Heights are integers on every level, and a relaxation
+update that would move a pixel by less than half an LSB leaves it in place, so
+a smooth error of a few LSB stays after the four V-cycles of the default
+setting. The same algorithm in floating point leaves 1.28 LSB on the tilted
+plane after four V-cycles and 0.002 LSB after eight, while the integer version
+leaves 3.05 LSB after eight. Four fractional bits on the coarse levels alone
+brought the plane to 5.28 LSB in the model, so they were not adopted. The
+figures are about 0.7% of the plane's 1,270 LSB span.
 
 5. Attribute extractor
 ======================
@@ -258,14 +281,14 @@ plane of zero.
 5.2 Box measurement
 -------------------
 
-For each box pixel, d = z - plane(X, Y) (18-bit signed). With the area
+For each box pixel, d = z - plane(X, Y), kept exact (at most 33 bits). With the area
 threshold T of the ATTR register:
 
 =========  ===========================================================
 figure     definition
 =========  ===========================================================
-volume     sum of d over the box, 32-bit signed
-pit        1 when volume is negative, else 0 (bump)
+volume     sum of d over the box, saturated to 32-bit signed
+pit        1 when volume is negative, else 0 (bump, volume 0 included)
 peak       the largest d for a bump, the smallest d for a pit
 area       count of box pixels with d >= T (bump) or d <= -T (pit)
 =========  ===========================================================

@@ -1,0 +1,9 @@
+# ======================================================================
+# conftest.py
+# Puts the reference model on the test path
+# ======================================================================
+
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
