@@ -124,6 +124,12 @@ APB access while rst_n holds the clk domain            completes at once: writes
                                                        registers, STATUS reads the last status
                                                        received
 rst_n during a tile                                    the tile and all in flight are dropped
+APB access within 2 pclk edges after presetn rises     the pclk domain is still in reset: a read
+                                                       returns the reset value and a write is lost
+COMMIT or first beat after a reset ends                det_ready rises once the reload of section
+                                                       9.2 of the specification is done, within
+                                                       8 pclk plus 16 clk periods of the later
+                                                       release
 =====================================================  ==========================================
 
 3. Registers
@@ -159,6 +165,7 @@ offset   name        type  fields (reset value)
                            to the end of its last V-cycle (0 after rst_n)
 =======  ==========  ====  ==========================================================
 
-Registers 0x010 to 0x030 are shadow registers: they read back what was last
+STATUS and SOLVE_TIME show a tile within 8 pclk periods after its record is
+accepted. Registers 0x010 to 0x030 are shadow registers: they read back what was last
 written and act on nothing until COMMIT. The held set and the clk-side live
 set are not readable.
