@@ -15,7 +15,7 @@ module ICGx2_ASAP7_75t_R (
   // Transparent while CLK is low
   always_latch begin
     if (!CLK) begin
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
     end
   end
 

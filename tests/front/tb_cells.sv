@@ -80,6 +80,7 @@ module tb_cells;
     @(posedge clk);
     #100;
     enable = 1'b1;
+    #1;
     if (gated_clk) begin
       $error("gate opened while the clock was high");
       errors++;
