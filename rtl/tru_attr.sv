@@ -1,6 +1,6 @@
 // ======================================================================
 // tru_attr.sv
-// Attribute extractor: ring plane, box figures, record
+// Attribute extractor with ring plane and box figures
 // ======================================================================
 
 module tru_attr
@@ -93,7 +93,7 @@ module tru_attr
 
   logic                box_start;
   logic                box_done;
-  logic signed [31:0]  volume;
+  logic signed [48:0]  volume;
   logic signed [17:0]  peak_high;
   logic signed [17:0]  peak_low;
   logic [14:0]         area_high;
@@ -281,7 +281,7 @@ module tru_attr
   // Record
   // ----------------------------------------------------------------------
 
-  assign pit  = volume[31];
+  assign pit  = volume[48];
   assign peak = pit ? peak_low : peak_high;
 
   always_comb begin
@@ -292,9 +292,9 @@ module tru_attr
     end else begin
       peak_field = peak[15:0];
     end
-    if (volume > 32'sd8388607) begin
+    if (volume > 49'sd8388607) begin
       volume_field = 24'h7f_ffff;
-    end else if (volume < -32'sd8388608) begin
+    end else if (volume < -49'sd8388608) begin
       volume_field = 24'h80_0000;
     end else begin
       volume_field = volume[23:0];

@@ -25,7 +25,7 @@ module tru_attr_box (
   input  logic [127:0]        rb_data,
 
   output logic                done,
-  output logic signed [31:0]  volume,
+  output logic signed [48:0]  volume,
   output logic signed [17:0]  peak_high,
   output logic signed [17:0]  peak_low,
   output logic [14:0]         area_high,
@@ -64,18 +64,19 @@ module tru_attr_box (
   logic                plane_last;
   logic [3:0]          plane_mask;
   logic signed [15:0]  plane_z [4];
-  logic signed [19:0]  plane_value [4];
+  logic signed [35:0]  plane_value [4];
 
   logic                height_valid;
   logic                height_last;
   logic [3:0]          height_mask;
-  logic signed [17:0]  height [4];
+  logic signed [35:0]  height [4];
+  logic signed [17:0]  height_clamped [4];
   logic [3:0]          height_above;
   logic [3:0]          height_below;
 
   logic                half_valid;
   logic                half_last;
-  logic signed [19:0]  half_volume;
+  logic signed [37:0]  half_volume;
   logic signed [17:0]  half_high;
   logic signed [17:0]  half_low;
   logic [2:0]          half_above;
@@ -223,8 +224,6 @@ module tru_attr_box (
   // Plane per pixel
   // ----------------------------------------------------------------------
 
-  // The plane is clamped to 20 bits. Any larger plane leaves z - plane
-  // beyond the 18-bit range, which saturates to the same value.
   always_ff @(posedge clk) begin
     if (rst) begin
       plane_valid <= 1'b0;
@@ -243,24 +242,12 @@ module tru_attr_box (
     localparam logic signed [43:0] INDEX = 44'(i);
 
     logic signed [43:0] sum;
-    logic signed [35:0] shifted;
-    logic signed [19:0] clamped;
 
-    assign sum     = fetched_plane + pixel_step * INDEX;
-    assign shifted = 36'(sum >>> 8);
-    always_comb begin
-      if (shifted > 36'sd524287) begin
-        clamped = 20'sh7ffff;
-      end else if (shifted < -36'sd524288) begin
-        clamped = {1'b1, 19'd0};
-      end else begin
-        clamped = 20'(shifted);
-      end
-    end
+    assign sum = fetched_plane + pixel_step * INDEX;
 
     always_ff @(posedge clk) begin
       plane_z[i]     <= $signed(half_data[16*i +: 16]);
-      plane_value[i] <= clamped;
+      plane_value[i] <= 36'(sum >>> 8);
     end
   end
 
@@ -282,15 +269,17 @@ module tru_attr_box (
     height_mask <= plane_mask;
   end
 
+  // d stays exact for the volume. Peak and area use d clamped to 18 bits,
+  // which gives the same sat16 peak and the same comparisons with T.
   for (genvar i = 0; i < 4; i++) begin : g_height
-    logic signed [20:0] difference;
+    logic signed [35:0] difference;
     logic signed [17:0] clamped;
 
-    assign difference = 21'(plane_z[i]) - 21'(plane_value[i]);
+    assign difference = 36'(plane_z[i]) - plane_value[i];
     always_comb begin
-      if (difference > 21'sd131071) begin
+      if (difference > 36'sd131071) begin
         clamped = D_MAX;
-      end else if (difference < -21'sd131072) begin
+      end else if (difference < -36'sd131072) begin
         clamped = D_MIN;
       end else begin
         clamped = 18'(difference);
@@ -298,9 +287,10 @@ module tru_attr_box (
     end
 
     always_ff @(posedge clk) begin
-      height[i]       <= clamped;
-      height_above[i] <= plane_mask[i] && (19'(clamped) >= $signed({3'b000, threshold}));
-      height_below[i] <= plane_mask[i] && (19'(clamped) <= -$signed({3'b000, threshold}));
+      height[i]         <= difference;
+      height_clamped[i] <= clamped;
+      height_above[i]   <= plane_mask[i] && (19'(clamped) >= $signed({3'b000, threshold}));
+      height_below[i]   <= plane_mask[i] && (19'(clamped) <= -$signed({3'b000, threshold}));
     end
   end
 
@@ -314,10 +304,10 @@ module tru_attr_box (
     logic signed [17:0] first_low;
     logic signed [17:0] second_low;
 
-    assign first_high   = height_mask[2*i] ? height[2*i] : D_MIN;
-    assign second_high  = height_mask[2*i+1] ? height[2*i+1] : D_MIN;
-    assign first_low    = height_mask[2*i] ? height[2*i] : D_MAX;
-    assign second_low   = height_mask[2*i+1] ? height[2*i+1] : D_MAX;
+    assign first_high   = height_mask[2*i] ? height_clamped[2*i] : D_MIN;
+    assign second_high  = height_mask[2*i+1] ? height_clamped[2*i+1] : D_MIN;
+    assign first_low    = height_mask[2*i] ? height_clamped[2*i] : D_MAX;
+    assign second_low   = height_mask[2*i+1] ? height_clamped[2*i+1] : D_MAX;
     assign pair_high[i] = (first_high > second_high) ? first_high : second_high;
     assign pair_low[i]  = (first_low < second_low) ? first_low : second_low;
   end
@@ -333,10 +323,10 @@ module tru_attr_box (
   end
 
   always_ff @(posedge clk) begin
-    half_volume <= (height_mask[0] ? 20'(height[0]) : 20'sd0)
-                 + (height_mask[1] ? 20'(height[1]) : 20'sd0)
-                 + (height_mask[2] ? 20'(height[2]) : 20'sd0)
-                 + (height_mask[3] ? 20'(height[3]) : 20'sd0);
+    half_volume <= (height_mask[0] ? 38'(height[0]) : 38'sd0)
+                 + (height_mask[1] ? 38'(height[1]) : 38'sd0)
+                 + (height_mask[2] ? 38'(height[2]) : 38'sd0)
+                 + (height_mask[3] ? 38'(height[3]) : 38'sd0);
     half_high   <= (pair_high[0] > pair_high[1]) ? pair_high[0] : pair_high[1];
     half_low    <= (pair_low[0] < pair_low[1]) ? pair_low[0] : pair_low[1];
     half_above  <= 3'(height_above[0]) + 3'(height_above[1]) + 3'(height_above[2]) + 3'(height_above[3]);
@@ -363,7 +353,7 @@ module tru_attr_box (
       area_high <= '0;
       area_low  <= '0;
     end else if (half_valid) begin
-      volume    <= volume + 32'(half_volume);
+      volume    <= volume + 49'(half_volume);
       area_high <= area_high + 15'(half_above);
       area_low  <= area_low + 15'(half_below);
       if (half_high > peak_high) begin

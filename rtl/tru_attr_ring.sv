@@ -129,7 +129,6 @@ module tru_attr_ring (
   // Word sums
   // ----------------------------------------------------------------------
 
-  // The bit sums give the sum of i z over the word without multipliers.
   assign masked_x_magnitude = masked_x[8] ? 8'(-masked_x) : 8'(masked_x);
   assign masked_y_magnitude = masked_y[8] ? 8'(-masked_y) : 8'(masked_y);
 
@@ -143,6 +142,7 @@ module tru_attr_ring (
     end
   end
 
+  // The bit sums give the sum of i z over the word without multipliers.
   always_ff @(posedge clk) begin
     word_z            <= 19'(masked_z[0]) + 19'(masked_z[1]) + 19'(masked_z[2]) + 19'(masked_z[3])
                        + 19'(masked_z[4]) + 19'(masked_z[5]) + 19'(masked_z[6]) + 19'(masked_z[7]);

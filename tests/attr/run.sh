@@ -9,7 +9,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 seed=${1:-1}
 
-for latency in 4 7; do
+for latency in 4 5 7; do
   work=$root/build/attr/latency_$latency
   mkdir -p "$work"
   verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \

@@ -267,7 +267,7 @@ module tb_attr
     for (int r = y0; r <= y1; r++) begin
       for (int col = x0; col <= x1; col++) begin
         plane = (a + b * (2 * col - (x0 + x1)) + c * (2 * r - (y0 + y1)) + 128) >>> 8;
-        d = saturate(longint'(height_at(r, col)) - plane, 18);
+        d = longint'(height_at(r, col)) - plane;
         volume += d;
         if (d > high) begin
           high = d;
@@ -284,6 +284,7 @@ module tb_attr
       end
     end
 
+    volume = saturate(volume, 32);
     pit = (volume < 0);
     peak = pit ? low : high;
     area = pit ? 15'(below) : 15'(above);
@@ -538,6 +539,16 @@ module tb_attr
     end
     // a tilted plane is fitted exactly
     run_tile(cfg, {6'(tile_count), 1'b0, 1'b0, 1'b0, 15'd0, 24'd0, 16'd0});
+    // box over the whole tile, empty ring, volume at the sat24 limits
+    cfg = box_config(0, 0, 127, 127, 4, 16);
+    for (int w = 0; w < WORDS; w++) begin
+      heights[w] = {8{16'd512}};
+    end
+    run_tile(cfg, {6'(tile_count), 1'b0, 1'b0, 1'b0, 15'd16384, 24'h7f_ffff, 16'd512});
+    for (int w = 0; w < WORDS; w++) begin
+      heights[w] = {8{-16'sd512}};
+    end
+    run_tile(cfg, {6'(tile_count), 1'b0, 1'b0, 1'b1, 15'd16384, 24'h80_0000, 16'hfe00});
   endtask
 
   // Divider alone, including quotients beyond 32 bits
