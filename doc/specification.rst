@@ -331,12 +331,366 @@ read and the single port sustains one pixel a cycle.
 7. Solver schedule
 ==================
 
-.. section written with the solver RTL
+The solver works in slots of two cycles. In the first cycle of a slot (an
+even cycle) it reads the heights, and in the second it writes and makes the
+reads that have no free bank in the first. Each slot carries one item, the
+same word w of every row that the lanes work on, so every lane updates one
+word a slot. There is no arbitration in the loop. The schedule below is free
+of bank conflicts by construction, and RTL assertions check that no bank sees
+two requests in one cycle.
+
+7.1 Lanes, groups and items
+---------------------------
+
+On level 0 the lanes take the adjacent rows r = LANES g to r + LANES - 1 of
+group g. On levels 1 to 4 lanes 0 and 1 take rows 2g and 2g + 1, and the
+clocks of the other lanes stop. Within a group the items run over the words
+w = 0 to W - 1, and the groups follow in order. A lane updates word w when the
+next item has brought word w + 1, so the left and right neighbours come from
+a window of three words in the shared read registers. The first and last word
+of a row take the ghost instead, which also makes the window independent of
+group and pass boundaries.
+
+LANES is 2 or 4. Other values are rejected at elaboration, because the
+restriction adds the rows of lane pairs and the rows of one group must lie in
+one octet of fine banks.
+
+The following table gives the items of one pass.
+
+=====  ====  ==  =====  =========  ======================================
+level  N     W   lanes  groups     slots per group
+=====  ====  ==  =====  =========  ======================================
+0      128   16  LANES  128/LANES  16
+1      64    8   2      32         8
+2      32    4   2      16         4
+3      16    2   2      8          2, and 3 for the correction (one idle)
+4      8     1   2      4          1, and two idle slots after the pass
+=====  ====  ==  =====  =========  ======================================
+
+7.2 Pipeline and loop
+---------------------
+
+The following table gives the cycle of each step for the item whose first
+reads are presented in cycle T (T even).
+
+======  ==================================================================
+cycle   step
+======  ==================================================================
+T - 2   item chosen by the schedule
+T - 1   bank address registers loaded from the item
+T       first reads presented to the wrappers
+T + 1   second reads presented
+T + 3   first read data taken into the shared read registers (bank select)
+T + 4   second read data taken, word window advanced
+T + 6   lane stage 1, once the next item's heights are in the window
+T + 7   lane stage 2
+T + 8   lane stage 3
+T + 9   write presented to the wrappers
+T + 10  word written in the macro
+T + 17  write presented, for the level-1 correction only
+======  ==================================================================
+
+The loop, from the bank address register of the item that completes the
+window (loaded in cycle T + 1) to the write edge at the end of cycle T + 10,
+is nine cycles. A word written by the item of slot s is seen by a read in
+slot s + 5 or later, and missed by a read in slot s + 4. Every gap in section
+7.5 follows from this rule.
+
+7.3 Coarse bank map
+-------------------
+
+The following table gives the map of the six coarse banks for row r and word
+w of each array.
+
+======  =============  ========================  ==========
+array   bank           address                   range
+======  =============  ========================  ==========
+h_1     r mod 4        8 (r div 4) + w           0 to 127
+h_2     r mod 4        128 + 4 (r div 4) + w     128 to 159
+h_3     r mod 4        160 + 2 (r div 4) + w     160 to 167
+h_4     r mod 4        168 + (r div 4)           168 to 169
+f_1     4 + (r mod 2)  8 (r div 2) + w           0 to 255
+f_2     r mod 4        176 + 4 (r div 4) + w     176 to 207
+f_3     (r + 2) mod 4  208 + 2 (r div 4) + w     208 to 215
+f_4     (r + 2) mod 4  216 + (r div 4)           216 to 217
+======  =============  ========================  ==========
+
+Banks 0 to 3 each hold 212 words and banks 4 and 5 are full. f_3 and f_4 sit
+two banks on from the heights of the same rows, so that on levels 3 and 4 a
+group's right-hand side is never in the bank pair that the writes of two
+groups earlier use.
+
+7.4 Bank use in each slot
+-------------------------
+
+Rows 2g and 2g + 1 of a coarse level lie in bank pair g mod 2 (pair 0 is banks
+0 and 1, pair 1 is banks 2 and 3). The writes in the second cycle of slot s
+belong to the item of slot s - 4, or of slot s - 8 on the level-1 correction.
+The following table gives the banks used for item (g, w) in each cycle of the
+slot.
+
+===============  ======  ==================================  ============================================
+pass             level   first cycle (reads)                 second cycle (reads and writes)
+===============  ======  ==================================  ============================================
+relax, residual  0       fine banks, h_0 rows r - 1 to r +   RHS buffer, rows r to r + LANES - 1. Fine
+                         LANES (none in a zero start)        banks, writes of slot s - 4 (relax). Banks 4
+                                                             and 5, f_1 writes (residual)
+correction       0       fine banks, h_0 rows r to r +       fine banks, writes of slot s - 4
+                         LANES - 1. Banks 0 to 3, h_1 rows
+                         LANES g / 2 - 1 to LANES g / 2 +
+                         LANES / 2
+relax, residual  1       banks 0 to 3, h_1 rows 2g - 1 to    banks 4 and 5, f_1 rows 2g and 2g + 1.
+                         2g + 2 (none in a zero start)       Height writes in either pair, f_2 writes
+                                                             from the queue
+relax, residual  2       banks 0 to 3, h_2 rows 2g - 1 to    pair g mod 2, f_2 rows 2g and 2g + 1. Other
+                         2g + 2                              pair, writes of group g - 1. f_3 writes from
+                                                             the queue
+relax, residual  3       banks 0 to 3, h_3 rows 2g - 1 to    pair (g + 1) mod 2, f_3 rows. Pair g mod 2,
+                         2g + 2                              writes of group g - 2. f_4 writes from the
+                                                             queue
+relax            4       banks 0 to 3, h_4 rows 2g - 1 to    pair (g + 1) mod 2, f_4 rows. Pair g mod 2,
+                         2g + 2                              writes of group g + 2 of the previous pass
+correction       1 to 3  three of banks 0 to 3, h_{l+1}      pair g mod 2, h_l rows 2g and 2g + 1. Other
+                         rows g - 1 to g + 1                 pair, writes of group g - 1
+===============  ======  ==================================  ============================================
+
+The group changes keep these pairs. On level 2 the slot s - 4 is the same word
+of group g - 1, also across a pass boundary, since each pass has an even
+number of groups. On level 3 it is group g - 2, or on the correction group
+g - 1 or an idle slot. On level 4 a pass writes only in its two idle slots and
+in the first two slots of the next pass, whose groups 0 and 1 meet the writes
+of groups 2 and 3. The level-1 correction reads its own rows in the second
+cycle, so its writes are held four more slots in a delay line of lanes 0 and
+1, which puts them on group g - 1.
+
+7.5 Pass succession
+-------------------
+
+A new pass starts in the slot after the last item of the previous one when it
+is one of the following:
+
+* a relaxation or residual after a relaxation of the same level, on levels 0
+  to 3;
+* a relaxation of level 4 after one of level 4, after the two idle slots;
+* a relaxation after the correction of level 0 or 2;
+* the correction of level 0 or 1 after a relaxation of the level above.
+
+With P slots per group and K slots per pass, item (g, w) of the new pass
+reads word w of the rows of group g + 1 at the latest, which the previous pass
+wrote from slot (g + 1) P + w, so K >= P + 5 is enough. Every level gives
+K >= 16 and P <= 16 except level 4, where the idle slots make six slots
+between pass starts for P = 1. None of these pairs puts a trailing write of
+the previous pass on a bank that the new pass reads in the same cycle. Every
+other change (a residual to the next level, a correction after level 4 or
+level 3, a relaxation after the correction of level 1 or 3) starts once no
+write of the previous pass is still to be presented. The restriction queue
+and the level-4 mean are then complete as well.
+
+7.6 Restriction and the level-4 mean
+------------------------------------
+
+In a residual pass, lane stage 3 gives the sums of horizontal pixel pairs.
+The solver adds the sums of lanes 2j and 2j + 1 and saturates them to four
+values of f_{l+1}, and two items (w even, then odd) make one coarse word. On
+level 0 with four lanes, pair 0 writes the f_1 rows of even index into bank 4
+and pair 1 those of odd index into bank 5, which no other request uses.
+Otherwise pair 0 alone writes, through a queue of four entries that writes its
+head in a second cycle whose bank is free. The bank pattern does not depend on
+the data, and the queue reaches four entries at most at the default settings
+(unit testbench). An assertion checks that it never overflows.
+
+The level-3 residual also adds the 64 values of f_4 as it makes them. The
+relaxations of level 4 use mean4 from that sum, and they start only after the
+drain that follows the residual.
+
+7.7 Command and readback ports
+------------------------------
+
+The following table gives the behaviour of the solver's ports toward the
+sequencer, the RHS buffers and the readback users.
+
+================  ==========================================================
+port              behaviour
+================  ==========================================================
+pass_ready        high when the one-entry command register is empty and rst
+                  is low. A command taken while a pass runs starts as soon as
+                  section 7.5 allows.
+solver_idle       registered. High when no command is held, no pass runs and
+                  the last write has reached its macro.
+rhs_rd_*          reads of the owned RHS buffer in the second cycle of a
+                  level-0 slot, with the wrapper's timing. rhs_rd_buffer
+                  carries pass_buffer of the read.
+rb_req            only while solver_idle is high, at up to one a cycle. Row
+                  rb_row is in fine bank rb_row mod 8 at address
+                  16 (rb_row div 8) + rb_word.
+rb_valid,         exactly five cycles after rb_req, in request order.
+rb_data
+================  ==========================================================
+
+7.8 Cycle budget
+----------------
+
+The unit testbench runs the default V-cycle back to back and counts each pass
+from its start to the start of the next, so every drain is included in the
+pass before it. The following table gives the cycles of one V-cycle.
+
+==============================================  ========  ========
+step                                            LANES 4   LANES 2
+==============================================  ========  ========
+level 0, six relaxation passes                  6,148     12,292
+level 0, residual and correction                2,060     4,108
+level 1 (64 x 64), eight passes of 512 cycles   4,126     4,126
+level 2 (32 x 32), eight passes of 128 cycles   1,036     1,036
+level 3 (16 x 16), passes of 32 and 48 cycles   298       298
+level 4 (8 x 8), 48 passes of 12 cycles         580       580
+one V-cycle (limit 60,000 / LANES)              14,249    22,441
+==============================================  ========  ========
+
+At four lanes the V-cycle is 5.0% inside its limit. The waits of section 7.5
+cost 89 cycles of a V-cycle at either lane count, and the rest is the passes
+themselves.
 
 8. Tile flow and sequencing
 ===========================
 
-.. section written with the sequencer RTL
+The sequencer (``tru_sequencer``) owns the two RHS buffers, issues the passes
+of each tile's solve to the solver, and starts the output of the heights and
+the record. Tiles are filled, solved and sent in the order in which they
+arrive.
+
+8.1 Buffer ownership
+--------------------
+
+Each RHS buffer is in one of four states. The following table gives the event
+that enters each state and the unit that owns the buffer in it.
+
+========  ==============================================  ==================
+state     entered on                                      owner
+========  ==============================================  ==================
+free      rst, or the end of the tile's solve             none
+filling   tile_start for this buffer                      RHS builder
+full      tile_done for this buffer                       none (waiting)
+solving   the start of its solve                          solver (reads)
+========  ==============================================  ==================
+
+Tiles fill buffers A, B, A and so on, and are solved in the same order, so the
+buffer offered to the next tile (next_buffer) and the buffer solved next each
+alternate, starting from A after rst. buffer_available is high when the buffer
+offered to the next tile is free and the live configuration has been loaded
+since rst. It is registered, and reflects a tile_start from the next cycle.
+
+Each bank of a buffer takes the builder's writes unless the solver owns the
+buffer, and then takes the solver's reads. The read data of the solving buffer
+reaches the solver through one 2:1 select after the wrappers' read registers,
+so the solver sees the wrapper timing of section 6.
+
+8.2 Configuration copies
+------------------------
+
+Each buffer has its own copy of the whole configuration. While the buffer is
+free its copy follows the live set, one cycle late. The copy stops in the
+cycle of tile_start and keeps the set of the cycle before it until the buffer
+is free again. The front end reads the copy from the cycle after the first
+beat, before tile_start has been registered, so the copy that it uses, the one
+that the solver uses and the one that goes to the attribute extractor are
+the same.
+
+8.3 Pass schedule
+-----------------
+
+A solve starts when the engine is idle and the next buffer to solve is full.
+The sequencer then offers the passes of section 4.6 one at a time on
+pass_valid and pass_ready, with the next pass presented in the cycle after a
+pass is taken. The counts come from the tile's copy, where a value of 0 in V,
+n_pre or n_bottom is taken as 1 and n_post may be 0. The following table
+lists the pass fields.
+
+===============  ===================================================================
+field            value
+===============  ===================================================================
+pass_level       0 to 4
+pass_kind        PASS_RELAX, PASS_RESIDUAL or PASS_CORRECT
+pass_colour      0 for the red pass of a sweep, 1 for the black pass, 0 otherwise
+pass_zero_start  1 on the first pass of the tile, and on the red pass of the first
+                 sweep of every visit to levels 1 to 4
+pass_buffer      the buffer that the tile owns, fixed for the whole solve
+===============  ===================================================================
+
+One V-cycle has 4 (2 n_pre + 2 + 2 n_post) + 2 n_bottom passes, which is 80
+at the defaults, and a solve has V times as many.
+
+8.4 Output phase
+----------------
+
+After the last pass has been taken, the sequencer waits three cycles, so that
+solver_idle has fallen for that pass, and then for solver_idle. In that cycle
+the solve ends. The buffer is freed, SOLVE_TIME is recorded, and the tile's
+copy, its EARLY and MISSING flags and its tile number are held for the output.
+In the next cycle a one-cycle start pulse goes to ``tru_hgt_out`` and
+``tru_attr`` together. The attribute extractor sums the ring from the words
+that the height stream reads, so no second pass over the ring is needed. The
+readback port is driven by the attribute extractor while attr_rb_active is
+high, and by the height stream otherwise.
+
+The next solve starts only after the height stream has sent word 2,047, the
+record has been accepted, and the attribute extractor reports idle. Until
+then the next tile waits in its full buffer, and a third tile waits at the
+detector stream, because both buffers are owned.
+
+8.5 Tile count and status
+-------------------------
+
+The tile counter holds the records accepted since rst, modulo 256. The record
+of a tile carries its low six bits as they were before that record, so the
+first tile after rst has TILE 0. The counter, the EARLY and MISSING flags of
+the last record, its PIT bit and SOLVE_TIME form the status that goes to the
+pclk side as section 9.2 gives.
+
+SOLVE_TIME counts the clk cycles from the first cycle in which the tile's
+first pass is offered up to the cycle in which the solve ends, both included.
+It stops at 16,777,215.
+
+The clk side copies the status into its held registers and flips its toggle
+together, and then keeps the held status unchanged for 64 clk cycles
+(45.7 ns), longer than the four pclk periods that the pclk side needs to see
+the toggle and copy. A status change during those cycles is sent when they end,
+with the status as it is then. The pclk side likewise holds the held
+configuration for four pclk periods after each configuration toggle. A COMMIT
+that comes sooner, which only happens right after the toggle that follows a
+reset, is carried out when the four periods have passed, with the shadow
+registers as they are then, so it applies up to three pclk periods later than
+section 9.2 gives.
+
+8.6 Unit clock gates
+--------------------
+
+The units outside the solver have one clock gate each. The sequencer, the
+crossings and the APB registers are not gated, since their clocks are needed
+in nearly every cycle. The following table lists the enables. Every gate is
+also enabled while rst is high, and by scan_en.
+
+================  ======================================================================
+unit              enabled while
+================  ======================================================================
+tru_frontend      det_valid is high, in the cycle after that, a buffer is filling, or
+                  buffer_available is high while det_ready is low
+tru_rhs_builder   pix_valid is high, or a buffer is filling
+tru_hgt_out       the output phase runs, from the start pulse to the end of the record
+tru_attr          the output phase runs, from the start pulse to the end of the record
+================  ======================================================================
+
+The last condition lets det_ready rise when a buffer comes free, without
+waiting for det_valid.
+
+8.7 Reset
+---------
+
+rst frees both buffers, stops the engine and the pass command, ends the output
+phase, and clears the tile counter, the status and SOLVE_TIME. The buffers'
+copies and the output copy are not reset, because nothing reads them before
+a tile starts. buffer_available stays low after rst until the live
+configuration has been loaded, so the first tile after rst_n always runs on
+the committed set.
 
 9. Resets and clock-domain crossings
 ====================================
@@ -413,7 +767,93 @@ when the status changes and after every configuration load.
 10. Clocking
 ============
 
-.. section written with the clock tree
+The block has two clocks, which are asynchronous to each other in function.
+The following table lists them.
+
+=====  ======  ==========  ======================================================
+clock  port    period      clocks
+=====  ======  ==========  ======================================================
+clk    clk     714 ps      every unit, the 31 SRAM macros, the clk-side crossing
+                           registers and the clk reset synchronizer
+pclk   pclk    10 ns       the APB registers, the pclk-side crossing registers
+                           and the two pclk reset synchronizers
+=====  ======  ==========  ======================================================
+
+10.1 Clock tree
+---------------
+
+The clk pin is placed on M7 at the centre of the north edge. The trunk runs
+down to the centre of the street and then as a spine along it on M6. M7
+branches leave the spine for the leaf buffers at the macro clock pins, the
+unit and lane clock gates and the register clusters. A trunk net is a clock
+net that drives a clock buffer or inverter. Trunk nets are routed on M6 and M7
+only, at double spacing, on tracks that also keep double spacing from the
+reserved tracks: track 2 of each group of four on M7, and track 2 or 3 of each
+group of five on M6. The trunk buffers are placed by script, with 160 to
+200 ps from the pin to the branch taps at the slow corner. The pclk tree
+follows the same trunk rules.
+
+10.2 Clock gates
+----------------
+
+Each unit and each solver lane has one clock gate (``tru_clock_gate`` around
+the kit cell ``ICGx2_ASAP7_75t_R``). Its test enable is ``scan_en``, so every
+gate is open in shift, and it is enabled while its domain's reset is asserted.
+Every net behind a gate is handed to the tree builder. A gate and its buffers
+put about 100 ps more on a gated flop than on a macro pin fed from the same
+tap, so the macro pins and the ungated leaves get matching delay.
+
+10.3 Targets
+------------
+
+The tree must meet the following targets at every corner. They are measured
+over every flop and every macro clock pin by the project's own script. Clock
+gates are earlier than their flops by design, so they are judged by the
+gating checks and not by the skew figure.
+
+===============================  ==========================================
+figure                           target
+===============================  ==========================================
+clk insertion delay              at most 380 ps
+clk skew                         at most 60 ps
+port registers                   within 30 ps of the mean clk arrival
+clock uncertainty                25 ps setup, 8 ps hold, both clocks
+===============================  ==========================================
+
+10.4 Timing modes
+-----------------
+
+Sign-off times two modes, and the flow a third set of constraints. The
+following table shows how each one treats the clocks and the scan controls.
+
+=====  ============================  ====================  ===================
+mode   clocks                        scan_en, scan_mode    port budgets
+=====  ============================  ====================  ===================
+func   clk 714 ps and pclk 10 ns,    0 by case analysis    the budgets of the
+       asynchronous                                        interfaces
+shift  clk and pclk 10 ns, in phase  1 by case analysis    3.0 ns each way on
+       from one tester clock, timed                        every port
+       as synchronous
+flow   as func                       free, so that hold    as func, with the
+                                     repair sees the       scan ports at 3.0 ns
+                                     shift paths           within a 10 ns bound
+=====  ============================  ====================  ===================
+
+Budgets count from the mean clock arrival at the registers. Every input is
+driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. Cell and net
+delays take a 5% derate early and late. The SRAM macros take 10% on their
+delays and checks, because their model is typical only, and figures that rest
+on it are estimates.
+
+No path between clk and pclk is cut. The paths into the first stage of each
+toggle synchronizer, from pclk into the live configuration and from clk into
+the captured status are bounded to 714 ps without clock latency, and their
+hold checks are dropped, because the receiving edge has no fixed phase to the
+launching one. The reset ports rst_n and presetn get the same bound. These
+exceptions are the same in both modes. In shift the clocks are synchronous,
+but ``scan_en`` deselects the D pins that the crossings reach, and the one
+chain that passes from clk to pclk flops does so through a lockup latch that
+is timed normally.
 
 11. Floorplan
 =============

@@ -231,6 +231,7 @@ module culebra_tru
   // ====================================================================
 
   logic det_valid_q;
+  logic det_ready_unit;
   logic pix_valid;
   logic front_clk;
   logic builder_clk;
@@ -239,7 +240,9 @@ module culebra_tru
 
   // The front end runs while a beat is offered, in the cycle after one,
   // while a tile fills, and in reset. The cycle after a beat covers the
-  // tile_start pulse before the filling state is registered.
+  // tile_start pulse before the filling state is registered. It also runs
+  // when a buffer has come free behind a low det_ready, so det_ready rises
+  // without waiting for det_valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       det_valid_q <= 1'b0;
@@ -250,7 +253,7 @@ module culebra_tru
 
   tru_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (rst || det_valid || det_valid_q || filling),
+    .enable      (rst || det_valid || det_valid_q || filling || (buffer_available && !det_ready_unit)),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
@@ -280,7 +283,6 @@ module culebra_tru
   // Front end and RHS builder
   // ====================================================================
 
-  logic         det_ready_unit;
   logic         pix_buffer;
   logic [15:0]  pix_sx;
   logic [15:0]  pix_sy;

@@ -68,16 +68,28 @@ module tru_rhs_buffers (
     .rdata (rdata_b)
   );
 
-  // Read data leaves the wrapper's read register through one 2:1 select,
-  // whose control is fixed for the whole solve.
-  assign rhs_rd_data = solver_owns_b ? rdata_b : rdata_a;
+  // Read data leaves the wrapper's read register through one 2:1 select.
+  // Each bank has its own copy of the select, one cycle behind the owner,
+  // to keep its fanout at 128. The delay is safe because ownership changes
+  // only while no read is in flight.
+  logic [7:0] select_b;
+
+  always_ff @(posedge clk) begin
+    select_b <= {8{solver_owns_b}};
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_read
+    assign rhs_rd_data[128*bank +: 128] = select_b[bank] ? rdata_b[128*bank +: 128] : rdata_a[128*bank +: 128];
+  end
 
   // The builder never writes a buffer that the solver owns
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!((|write_a) && solver_owns_a)) else $error("builder write into solving buffer A");
       assert (!((|write_b) && solver_owns_b)) else $error("builder write into solving buffer B");
     end
   end
+`endif
 
 endmodule

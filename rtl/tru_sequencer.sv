@@ -147,6 +147,18 @@ module tru_sequencer
 
   assign next_buffer = fill_pointer;
 
+  // Ownership checks
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(start_a && state_a != BUFFER_FREE)) else $error("tile started in buffer A while it is not free");
+      assert (!(start_b && state_b != BUFFER_FREE)) else $error("tile started in buffer B while it is not free");
+      assert (!(tile_done && !done_buffer && state_a != BUFFER_FILLING)) else $error("tile done in buffer A while it is not filling");
+      assert (!(tile_done && done_buffer && state_b != BUFFER_FILLING)) else $error("tile done in buffer B while it is not filling");
+    end
+  end
+`endif
+
   // Tile close flags
   always_ff @(posedge clk) begin
     if (tile_done && !done_buffer) begin

@@ -11,6 +11,7 @@ seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
 
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-UNUSEDPARAM --timescale 1ps/1ps \
+  --x-assign unique --x-initial unique \
   --top-module tb_ctrl -Mdir "$build/obj" \
   "$root/rtl/tru_pkg.sv" \
   "$root/rtl/tru_sync.sv" \
@@ -20,7 +21,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-UNUSEDPARAM --timescale 1ps/1ps
   "$root/tests/ctrl/tb_ctrl.sv" > "$build/build.log" 2>&1
 
 for seed in $seeds; do
-  "$build/obj/Vtb_ctrl" +seed="$seed" > "$build/seed_$seed.log" 2>&1 || true
+  "$build/obj/Vtb_ctrl" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$build/seed_$seed.log" 2>&1 || true
   if ! grep -q "^PASS" "$build/seed_$seed.log"; then
     grep -m 5 "ERROR\|FAIL" "$build/seed_$seed.log" || true
     echo "seed $seed failed"

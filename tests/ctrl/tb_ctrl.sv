@@ -33,8 +33,15 @@ module tb_ctrl;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  // Power-up: both resets fall at once, so the asynchronous clears see an edge
+  initial begin
+    #1;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+  end
 
   always #(CLK_HALF) clk = !clk;
   always #(PCLK_HALF) pclk = !pclk;
@@ -282,7 +289,7 @@ module tb_ctrl;
   endtask
 
   // ====================================================================
-  // Configuration helpers
+  // Configuration functions
   // ====================================================================
 
   function automatic tru_config_t random_config(input bit short_solve);
@@ -580,7 +587,7 @@ module tb_ctrl;
   end
 
   // ====================================================================
-  // Scenario helpers
+  // Scenario tasks
   // ====================================================================
 
   task automatic wait_quiet();
