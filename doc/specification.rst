@@ -393,8 +393,8 @@ T + 17  write presented, for the level-1 correction only
 The loop, from the bank address register of the item that completes the
 window (loaded in cycle T + 1) to the write edge at the end of cycle T + 10,
 is nine cycles. A word written by the item of slot s is seen by a read in
-slot s + 5 or later, and missed by a read in slot s + 4. Every gap in section
-7.5 follows from this rule.
+slot s + 5 or later, and missed by a read in slot s + 4. Every gap in
+section 7.5 follows from this rule.
 
 7.3 Coarse bank map
 -------------------

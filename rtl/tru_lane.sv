@@ -81,10 +81,8 @@ module tru_lane
   logic signed [20:0] third       [8];
   logic signed [16:0] negative_mean;
   logic               is_correct;
-  logic               is_residual;
 
   assign is_correct    = (kind == PASS_CORRECT);
-  assign is_residual   = (kind == PASS_RESIDUAL);
   assign negative_mean = -17'(signed'(mean));
 
   // Heights read as zero in a zero-start pass, ghosts included

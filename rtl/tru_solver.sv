@@ -42,7 +42,7 @@ module tru_solver
 
   // Lanes pair up for the restriction and fill whole 8-bank octets
   if (LANES != 2 && LANES != 4) begin : g_lanes_check
-    $error("tru_solver supports LANES = 2 or 4");
+    $fatal(1, "tru_solver supports LANES = 2 or 4");
   end
 
   // ====================================================================
@@ -106,10 +106,11 @@ module tru_solver
   // Slot phase and schedule
   // ====================================================================
 
-  // Even cycles read, odd cycles write; a slot is one of each
+  // Reads in even cycles and writes in odd ones, phase high in the odd
   logic  phase;
   logic  drained;
   item_t next_item;
+  item_t issue;
   item_t slot;
   logic  mean_clear;
   logic  schedule_busy;
@@ -122,12 +123,31 @@ module tru_solver
     end
   end
 
+  // Capture and window registers load once a slot. Gating their clock by
+  // the phase avoids a hold mux on each of their 4,000 bits.
+  logic read_cycle_clk;
+  logic write_cycle_clk;
+
+  tru_clock_gate u_read_cycle_gate (
+    .clk         (clk),
+    .enable      (!phase || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_cycle_clk)
+  );
+
+  tru_clock_gate u_write_cycle_gate (
+    .clk         (clk),
+    .enable      (phase || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_cycle_clk)
+  );
+
   tru_solver_schedule #(
     .LANES (LANES)
   ) u_schedule (
     .clk             (clk),
     .rst             (rst),
-    .decide          (phase),
+    .decide          (!phase),
     .drained         (drained),
     .pass_valid      (pass_valid),
     .pass_ready      (pass_ready),
@@ -148,11 +168,16 @@ module tru_solver
     .busy            (schedule_busy)
   );
 
+  // The schedule decides a cycle ahead, so that the bank addresses are
+  // formed from a register in the cycle before the reads
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot <= '0;
+      issue <= '0;
+      slot  <= '0;
     end else if (phase) begin
-      slot <= next_item;
+      slot <= issue;
+    end else begin
+      issue <= next_item;
     end
   end
 
@@ -182,7 +207,7 @@ module tru_solver
   logic [7:0]       coarse_read_address_first [6];
 
   always_comb begin
-    automatic int first = first_row(next_item.level, next_item.group);
+    automatic int first = first_row(issue.level, issue.group);
     automatic int row;
     automatic int k;
     automatic int base;
@@ -191,12 +216,12 @@ module tru_solver
     for (int b = 0; b < 8; b++) begin
       k   = (b - first + 1) & 7;
       row = first - 1 + k;
-      fine_read_address_next[b] = {4'(row >> 3), next_item.word};
-      if (next_item.valid && next_item.level == 3'd0 && row >= 0 && row <= 127) begin
-        if (next_item.kind == PASS_CORRECT) begin
+      fine_read_address_next[b] = {4'(row >> 3), issue.word};
+      if (issue.valid && issue.level == 3'd0 && row >= 0 && row <= 127) begin
+        if (issue.kind == PASS_CORRECT) begin
           fine_read_next[b] = (k >= 1) && (k <= LANES);
         end else begin
-          fine_read_next[b] = !next_item.zero_start && (k <= LANES + 1);
+          fine_read_next[b] = !issue.zero_start && (k <= LANES + 1);
         end
       end
     end
@@ -204,30 +229,30 @@ module tru_solver
       coarse_read_address_first[b] = '0;
     end
     for (int b = 0; b < 4; b++) begin
-      if (next_item.level == 3'd0) begin
-        base = (LANES / 2) * int'(next_item.group) - 1;
+      if (issue.level == 3'd0) begin
+        base = (LANES / 2) * int'(issue.group) - 1;
         k    = (b - base) & 3;
         row  = base + k;
-        coarse_read_address_first[b] = coarse_address(8'd0, 3'd1, row, int'(next_item.word) >> 1);
-        coarse_read_first[b] = next_item.valid && next_item.kind == PASS_CORRECT
+        coarse_read_address_first[b] = coarse_address(8'd0, 3'd1, row, int'(issue.word) >> 1);
+        coarse_read_first[b] = issue.valid && issue.kind == PASS_CORRECT
                             && (k <= LANES / 2 + 1) && row >= 0 && row < 64;
-      end else if (next_item.kind == PASS_CORRECT) begin
-        base = int'(next_item.group) - 1;
+      end else if (issue.kind == PASS_CORRECT) begin
+        base = int'(issue.group) - 1;
         k    = (b - base) & 3;
         row  = base + k;
-        coarse_read_address_first[b] = coarse_address(height_base(next_item.level + 3'd1),
-                                                      next_item.level + 3'd1, row,
-                                                      int'(next_item.word) >> 1);
-        coarse_read_first[b] = next_item.valid && (k <= 2)
-                            && row >= 0 && row < rows_at(next_item.level + 3'd1);
+        coarse_read_address_first[b] = coarse_address(height_base(issue.level + 3'd1),
+                                                      issue.level + 3'd1, row,
+                                                      int'(issue.word) >> 1);
+        coarse_read_first[b] = issue.valid && (k <= 2)
+                            && row >= 0 && row < rows_at(issue.level + 3'd1);
       end else begin
-        base = 2 * int'(next_item.group) - 1;
+        base = 2 * int'(issue.group) - 1;
         k    = (b - base) & 3;
         row  = base + k;
-        coarse_read_address_first[b] = coarse_address(height_base(next_item.level),
-                                                      next_item.level, row, int'(next_item.word));
-        coarse_read_first[b] = next_item.valid && !next_item.zero_start
-                            && row >= 0 && row < rows_at(next_item.level);
+        coarse_read_address_first[b] = coarse_address(height_base(issue.level),
+                                                      issue.level, row, int'(issue.word));
+        coarse_read_first[b] = issue.valid && !issue.zero_start
+                            && row >= 0 && row < rows_at(issue.level);
       end
     end
   end
@@ -307,13 +332,19 @@ module tru_solver
 
   always_ff @(posedge clk) begin
     if (phase) begin
-      fine_read_address   <= fine_read_address_next;
       coarse_read_address <= coarse_read_address_first;
     end else begin
       coarse_read_address <= coarse_read_address_second;
-      rhs_read_address    <= rhs_read_address_second;
-      rhs_rd_buffer       <= slot.buffer;
     end
+  end
+
+  always_ff @(posedge write_cycle_clk) begin
+    fine_read_address <= fine_read_address_next;
+  end
+
+  always_ff @(posedge read_cycle_clk) begin
+    rhs_read_address <= rhs_read_address_second;
+    rhs_rd_buffer    <= slot.buffer;
   end
 
   assign rhs_rd_req = rhs_read;
@@ -374,46 +405,42 @@ module tru_solver
   logic [15:0]  e_prev [ROWS_E];
   logic [127:0] b_word [LANES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_cycle_clk) begin
     automatic int first_a = first_row(meta[3].level, meta[3].group);
     automatic int base_e  = (meta[3].level == 3'd0) ? (LANES / 2) * int'(meta[3].group) - 1
                                                     : int'(meta[3].group) - 1;
-    if (phase) begin
-      for (int k = 0; k < ROWS_A; k++) begin
-        if (meta[3].level == 3'd0) begin
-          a_next[k] <= fine_rdata[(first_a - 1 + k) & 7];
-        end else begin
-          a_next[k] <= coarse_rdata[(first_a - 1 + k) & 3];
-        end
+    for (int k = 0; k < ROWS_A; k++) begin
+      if (meta[3].level == 3'd0) begin
+        a_next[k] <= fine_rdata[(first_a - 1 + k) & 7];
+      end else begin
+        a_next[k] <= coarse_rdata[(first_a - 1 + k) & 3];
       end
-      for (int k = 0; k < ROWS_E; k++) begin
-        e_next[k] <= coarse_rdata[(base_e + k) & 3];
-      end
+    end
+    for (int k = 0; k < ROWS_E; k++) begin
+      e_next[k] <= coarse_rdata[(base_e + k) & 3];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_cycle_clk) begin
     automatic int first_b = first_row(meta[4].level, meta[4].group);
-    if (!phase) begin
-      for (int i = 0; i < LANES; i++) begin
-        if (meta[4].level == 3'd0) begin
-          b_word[i] <= rhs_rd_data[128*((first_b + i) & 7) +: 128];
-        end else if (meta[4].kind == PASS_CORRECT) begin
-          b_word[i] <= coarse_rdata[(first_b + i) & 3];
-        end else if (meta[4].level == 3'd1) begin
-          b_word[i] <= coarse_rdata[4 + (i & 1)];
-        end else begin
-          b_word[i] <= coarse_rdata[(first_b + i + field_shift(meta[4].level)) & 3];
-        end
+    for (int i = 0; i < LANES; i++) begin
+      if (meta[4].level == 3'd0) begin
+        b_word[i] <= rhs_rd_data[128*((first_b + i) & 7) +: 128];
+      end else if (meta[4].kind == PASS_CORRECT) begin
+        b_word[i] <= coarse_rdata[(first_b + i) & 3];
+      end else if (meta[4].level == 3'd1) begin
+        b_word[i] <= coarse_rdata[4 + (i & 1)];
+      end else begin
+        b_word[i] <= coarse_rdata[(first_b + i + field_shift(meta[4].level)) & 3];
       end
-      for (int k = 0; k < ROWS_A; k++) begin
-        a_cur[k]  <= a_next[k];
-        a_prev[k] <= a_cur[k][127:112];
-      end
-      for (int k = 0; k < ROWS_E; k++) begin
-        e_cur[k]  <= e_next[k];
-        e_prev[k] <= e_cur[k][127:112];
-      end
+    end
+    for (int k = 0; k < ROWS_A; k++) begin
+      a_cur[k]  <= a_next[k];
+      a_prev[k] <= a_cur[k][127:112];
+    end
+    for (int k = 0; k < ROWS_E; k++) begin
+      e_cur[k]  <= e_next[k];
+      e_prev[k] <= e_cur[k][127:112];
     end
   end
 
@@ -509,12 +536,10 @@ module tru_solver
   // writes are held four more slots to fall on the other bank pair.
   logic [255:0] delay_line [4];
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      delay_line[0] <= lane_result[255:0];
-      for (int n = 1; n < 4; n++) begin
-        delay_line[n] <= delay_line[n-1];
-      end
+  always_ff @(posedge write_cycle_clk) begin
+    delay_line[0] <= lane_result[255:0];
+    for (int n = 1; n < 4; n++) begin
+      delay_line[n] <= delay_line[n-1];
     end
   end
 
@@ -699,18 +724,19 @@ module tru_solver
   logic writes_pending;
 
   always_comb begin
-    pipe_busy = slot.valid || restrict_busy;
+    pipe_busy = issue.valid || slot.valid || restrict_busy;
     for (int d = 1; d <= DEPTH; d++) begin
       pipe_busy = pipe_busy || meta[d].valid;
     end
   end
 
-  // A pass may start once no write of the previous one is still to be
-  // presented: lane writes leave at meta[9], restriction writes after it,
-  // and level-1 correction writes at meta[17].
+  // A pass decided now reads from the cycle after next, so it may start
+  // once no write of the previous pass comes later than the next cycle.
+  // Lane writes leave at meta[9], restriction writes after it, and
+  // level-1 correction writes at meta[17].
   always_comb begin
-    writes_pending = slot.valid || restrict_busy;
-    for (int d = 1; d <= 8; d++) begin
+    writes_pending = issue.valid || slot.valid || restrict_busy;
+    for (int d = 1; d <= 7; d++) begin
       writes_pending = writes_pending || meta[d].valid;
     end
     writes_pending = writes_pending || (meta[9].valid && meta[9].kind == PASS_RESIDUAL);

@@ -91,7 +91,7 @@ module tru_solver_restrict #(
 
   assign word_done = half_valid && half_word[0];
 
-  // f_{l+1} map: level 1 in banks 4 and 5, levels 3 and 4 two banks on
+  // f_1 in banks 4 and 5, f_3 and f_4 two banks on from their heights
   always_comb begin
     case (half_level)
       3'd1:    field_base = 8'd176;

@@ -471,6 +471,19 @@ module tb_solver
     end
   endtask
 
+  // RHS and final heights for the cross-check with the reference model
+  task automatic write_dump(input string name);
+    automatic int file = $fopen(name, "w");
+    for (int r = 0; r < 128; r++) begin
+      for (int c = 0; c < 128; c++) begin
+        $fwrite(file, "%0d %0d\n", model_f[0][r][c], device_height(0, r, c));
+      end
+    end
+    $fclose(file);
+  endtask
+
+  string dump_file;
+
   initial begin
     automatic int    seed    = 1;
     automatic int    vcycles = 4;
@@ -538,6 +551,9 @@ module tb_solver
     end
     check_readback();
 
+    if ($value$plusargs("dump=%s", dump_file)) begin
+      write_dump(dump_file);
+    end
     $display("LANES %0d, %0d V-cycles, %0d passes, %0d cycles, %0d cycles a V-cycle, queue peak %0d",
              LANES, vcycles, passes.size(), cycle_count, cycle_count / vcycles, queue_peak);
     if (errors == 0) begin
