@@ -34,16 +34,15 @@ the testbench checks every output against it.
 
 The following operators are used in the arithmetic below.
 
-============  ==============================================================
-operator      meaning
-============  ==============================================================
-``>>>``       arithmetic right shift of a two's-complement value (floor)
-``satN(v)``   v clamped to the N-bit signed range, -2^(N-1) to 2^(N-1)-1
-``usatN(v)``  v clamped to the N-bit unsigned range, 0 to 2^N-1
-``rdiv(n,d)`` n/d rounded to the nearest integer, halves away from zero;
-              0 when d is 0
-``tdiv(n,d)`` n/d truncated toward zero; 0 when d is 0
-============  ==============================================================
+==============  ============================================================================
+operator        meaning
+==============  ============================================================================
+``>>>``         arithmetic right shift of a two's-complement value (floor)
+``satN(v)``     v clamped to the N-bit signed range, -2^(N-1) to 2^(N-1)-1
+``usatN(v)``    v clamped to the N-bit unsigned range, 0 to 2^N-1
+``rdiv(n,d)``   n/d rounded to the nearest integer, halves away from zero, and 0 when d is 0
+``tdiv(n,d)``   n/d truncated toward zero, and 0 when d is 0
+==============  ============================================================================
 
 Pixel (r, c) is row r and column c of the tile, with r and c from 0 to 127.
 Pixel index p = 128 r + c is the raster order in which samples arrive.
@@ -858,17 +857,265 @@ is timed normally.
 11. Floorplan
 =============
 
-.. section written with the floorplan scripts
+The block is one flat partition whose outline follows from the first
+synthesis. The core area is the standard-cell area of the synthesized netlist
+plus the 42,496 um2 of the 31 macros, divided by the starting utilization of
+0.60, at a width-to-height ratio of 1.2. The floorplan script computes it from
+the netlist each time it runs and rounds the width up to the site (0.054 um)
+and the height up to the row (0.270 um). The die adds a margin of 2.16 um on
+every side, which is a whole number of sites, rows and M4 tracks, so that the
+rows, the macro pins and the edge pins share one grid.
+
+11.1 Outline
+------------
+
+The following table gives the outline of the current netlist (LANES = 4).
+
+=========================  ============  ==========================================
+quantity                   value         derivation
+=========================  ============  ==========================================
+synthesized cells          112,547       scan flops not yet swapped in
+standard-cell area         16,277 um2    LEF sizes of the synthesized cells
+core area                  98,045 um2    (16,277 + 42,496) / 0.60
+core                       342.900 x     width rounded to sites, height to rows
+                           285.930 um
+die                        347.220 x     core plus 2.16 um each side
+                           290.250 um
+macro channel              11.51 um      (342.900 - 15 x 16.720) / 8, at least 7 um
+street                     117.9 um      core height less the two macro rows
+=========================  ============  ==========================================
+
+The script stops if the channel comes out under 7 um. At LANES = 2 the
+smaller netlist still leaves about 9 um.
+
+11.2 Macro rows
+---------------
+
+The macros stand in two rows of fifteen along the north and south edges of the
+core, with the street between them. Every fakeram pin lies on the west edge of
+the master (M4), with the clock, enables and address at its top end. Each
+pair of macros faces one channel, and the fifteenth macro at the east end has
+a channel of its own on its west side. Back-to-back macros abut. The north row
+is mirrored, so that in both rows the clock and address pins sit at the street
+end of their channel. The macros are found by instance name.
+
+The following table gives the slots from west to east.
+
+======  ========================  ========================  ======  ======
+slot    north row                 south row                 north   south
+======  ========================  ========================  ======  ======
+0 - 7   u_rhs_a_bank[0] to [7]    u_rhs_b_bank[0] to [7]    R180 /  MY /
+                                                            MX      R0
+8 - 11  u_fine_bank[0] to [3]     u_fine_bank[4] to [7]     R180 /  MY /
+                                                            MX      R0
+12, 13  u_coarse_bank[0], [1]     u_coarse_bank[3], [4]     R180 /  MY /
+                                                            MX      R0
+14      u_coarse_bank[2]          u_coarse_bank[5]          MX      R0
+======  ========================  ========================  ======  ======
+
+Even slots below 14 turn their pins east (R180, MY) and odd slots west (MX,
+R0). The north row is lowered by up to 0.05 um so that its mirrored pins lie
+on the M4 track grid. The line buffer (u_line_buffer, MY) is placed against
+the west core edge, 4.32 um below the north row, with its pins facing the
+street. Every macro is locked.
+
+11.3 Keep-outs, rows and taps
+-----------------------------
+
+Rows are cut 1.0 um beside and 1.08 um above and below every macro. The
+channel rows are 9.5 um long. Well taps are placed every 25 um, with a tap
+cell at each end of every row. Rows under 14 um get a tap at each end that
+has none, which the kit's own tap insertion left at none in the current
+floorplan.
+
+11.4 Pins
+---------
+
+Every port is placed by the floorplan script in a fixed order. West and east
+pins lie within the street, so that no port wire crosses a macro on M4.
+
+The following table gives the pin placement.
+
+=====  =======================================  =====  =========  ===========================
+edge   ports, in order                          layer  pitch      centre
+=====  =======================================  =====  =========  ===========================
+west   det_valid, det_ready, det_last,          M4     0.48 um    between the south row and
+       det_data[55:0]                                             the line buffer
+east   hgt_tvalid, hgt_tready, hgt_tlast,       M4     0.48 um    street centre
+       hgt_tdata[127:0], att_valid,
+       att_ready, att_data[63:0]
+north  rst_n, APB ports, presetn                M5     0.96 um    die centre
+north  clk, pclk                                M7     10.24 um   die centre, M7 tracks of
+                                                                  index 2 modulo 4
+south  scan_en, scan_mode, scan_in[23:0],       M5     0.96 um    die centre
+       scan_out[23:0]
+=====  =======================================  =====  =========  ===========================
+
+11.5 Placement
+--------------
+
+Placement is timing driven at a target density of 0.70, with one empty site
+on each side of the padded masters (section 13). Each port gets a buffer, and
+design repair fixes slew, capacitance and fanout before legalization.
+
+The following table gives the placed design of the current netlist at SS,
+0.63 V, 100 C, with ideal clocks, 25 ps setup uncertainty and the 5% derates
+of the constraints. Slack figures rest on the typical-only SRAM model and are
+estimates.
+
+======================  ===========  ========================================
+quantity                value        note
+======================  ===========  ========================================
+placed cells            140,557      taps, port buffers and repair included
+cell area               19,638 um2   scan flops included
+utilization             63.4%        cells, taps and macros over the core
+setup WNS (clk)         -124 ps      u_lane stage1_second to stage2_total
+setup TNS               -63.7 ns
+======================  ===========  ========================================
+
+11.6 Floorplan check
+--------------------
+
+scripts/check_floorplan.tcl holds the placed database to this section. It
+fails on any of the following:
+
+* a core aspect ratio off 1.2 by 0.01, or a starting utilization off 0.60 by
+  0.01;
+* a placed utilization of 85% or more;
+* a macro in the wrong slot or orientation, or a channel under 7 um;
+* a standard cell inside a macro keep-out;
+* a port on the wrong edge or layer, or a west or east pin outside the street;
+* signal layers other than M2 to M7, or a signal pin above M7;
+* a plain DFFHQN flop left, or a scan flop whose SE is not driven from
+  scan_en through buffers.
+
+``make check_floorplan_bad`` runs the check on tests/cases/floorplan_bad.tcl,
+which turns u_fine_bank[0] away from the street and moves det_valid to the
+east edge, and passes only if the check fails.
 
 12. Power grid and static IR drop
 =================================
 
-.. section written with the power grid scripts
+The grid has two mesh layers and no supply strap on M2 to M7. The cell rails
+run on M1 and M2, M8 carries horizontal straps and M9 vertical ones, and
+single-cut via stacks join the rails and the M4 supply pins of the macros to
+the M9 straps. The stacks cross M6 and M7 only on free tracks, so the grid
+leaves the reserved tracks of section 13 clear.
+
+12.1 Straps and rails
+---------------------
+
+The following table gives the layers of the grid.
+
+=====  ===========  ==========  =========  ==========================================
+layer  direction    width       pitch      placement
+=====  ===========  ==========  =========  ==========================================
+M1     horizontal   0.018 um    0.54 um    on every row boundary, VDD and VSS alternate
+M2     horizontal   0.018 um    0.54 um    over the M1 rails, joined to them
+M8     horizontal   1.600 um    19.20 um   per net, VSS 9.60 um above VDD
+M9     vertical     1.600 um    8.192 um   per net, VSS 4.096 um right of VDD, centres
+                                           on M7 tracks of index 2 modulo 4
+=====  ===========  ==========  =========  ==========================================
+
+M8 and M9 join at every crossing of the same net, with a cut pitch of
+0.114 um. The M9 straps are the supply pins of the block. The M9 pitch is
+below the 9.5 um channel rows, so that every channel row of each net crosses a
+strap of its own net.
+
+12.2 Via stacks
+---------------
+
+A stack is drawn wherever an M2 rail or a macro M4 supply stripe crosses an M9
+strap of its net, 0.3 um or more from the end of the rail. Each layer pair has
+one cut with metal sized to the layer's minimum area. The lower part (M2 to M5)
+stands on the M5 track nearest the strap centre, and the upper part (M6 to M9)
+on the strap centre, which is a free M7 track. The M6 pad sits on the free M6
+track nearest the rail, so an M5 jog of up to 32 nm joins the two parts. A rail
+whose nearest free track is too close to an M8 strap of the other net is
+jogged further on M5, to the first free track with 40 nm of spacing to that
+strap. Under an M8 strap of its own net the stack ends on M8. Stacks of one net
+that land on the same M6 track share their upper part.
+
+The current floorplan has 37,056 stacks. All supply shapes of both nets are
+connected, and the reserved-track check finds no shape near a reserved track
+after the grid is built.
+
+12.3 Static drop
+----------------
+
+The static drop is estimated for each rail at 2.5 W/mm2 over the core, which
+includes 3 mW for each 256x128 macro and 1.5 mW for the line buffer, at 0.70 V.
+The sources are the points on the M9 straps under each bump's 16 um pad, with
+the bumps of each rail at a pitch of 50 um. Sheet resistance is taken as
+0.4 ohm/sq on M8 and M9, and rails and vias follow the kit's RC values.
+
+The following table gives the estimate.
+
+===========================  ==============================================  =======
+part                         derivation                                      drop
+===========================  ==============================================  =======
+current                      2.5 W/mm2 x 0.098 mm2 / 0.70 V = 350 mA         --
+M8 and M9 mesh               8.9 mA per bump, 3.1 ohm/sq effective,          5.3 mV
+                             spreading from a 16 um pad over 50 um
+via stack                    80.7 ohm, 7.9 uA for each 8.19 um of rail       0.6 mV
+M1 and M2 rail               28 ohm/um, 0.96 uA/um, 8.19 um between stacks   0.2 mV
+total                                                                        6.1 mV
+===========================  ==============================================  =======
+
+The estimate is 0.9% of the supply on each rail, against the limit of 3%. The
+chip-level grid adds its own drop to the block's, so the integration notes give
+the bump pitch and pad size that the estimate assumes.
 
 13. Manufacturability rules
 ===========================
 
-.. section written with the rule scripts
+Three rules add to the kit's decks. Scripts in flow/rules/ read the kit's LEF
+and track grid at build time and write the rule files under
+build/culebra_tru/rules/, which the flow then reads.
+
+13.1 Padding
+------------
+
+Every master with five or more LEF pins, supply pins included, keeps one empty
+site on each side. The kit gives 489 of its 636 masters in the three Vt
+flavours, which covers every flop, scan flop and clock gate and most logic
+gates. The placement reads the list as padding, so legalization keeps the
+sites free. Filler cells without devices may go into them later.
+
+13.2 Clock trunks
+-----------------
+
+A trunk net is a clock net that drives a clock buffer or inverter and no
+register or macro clock pin. The rule file limits these nets to M6 and M7 in
+global routing and defines a rule with twice the minimum spacing on both
+layers (0.064 um), which the tree step assigns to every trunk net.
+
+13.3 Reserved tracks
+--------------------
+
+The following table gives the reserved tracks. Indices count from the die's
+lower edge for M6 and its left edge for M7, on the kit's track grid.
+
+=====  ===========  =========  ========  =========  ===================
+layer  direction    offset     pitch     reserved   blockage
+=====  ===========  =========  ========  =========  ===================
+M6     horizontal   0.016 um   0.064 um  index % 5  0.032 um, whole die
+M7     vertical     0.016 um   0.064 um  index % 4  0.032 um, whole die
+=====  ===========  =========  ========  =========  ===================
+
+Each reserved track gets a blockage of one minimum-width wire over the whole
+die, which the router keeps its spacing to. No shape on M6 or M7 may come
+nearer to such a wire than the minimum spacing (0.032 um, or 0.072 um for a
+shape wider than 0.032 um). The clock pins and the power grid are placed to
+this rule (sections 11.4 and 12.2).
+
+scripts/check_reserved_tracks.tcl counts the supply wires, vias and pins on
+M6 and M7 that break the rule, and fails on any. The power grid stage runs it
+on the grid, and ``make check_tracks_bad`` runs it with a VDD strap laid on
+reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
+The check does not yet read signal wires, so the final layout's padding,
+trunk-layer and reserved-track checks, which must each read zero, are still to
+be run after routing.
 
 14. Scan
 ========

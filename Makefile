@@ -1,0 +1,141 @@
+# ======================================================================
+# Makefile
+# Build of culebra_tru from RTL to the placed layout
+# ======================================================================
+
+DESIGN    := culebra_tru
+THREADS   := 8
+BUILD_DIR := build/$(DESIGN)
+LOG_DIR   := $(BUILD_DIR)/logs
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+LIB_DIR   := $(KIT_DIR)/lib/NLDM
+
+# ---------------------------------------------------------------- sources
+RTL_FILES := rtl/tru_pkg.sv $(filter-out rtl/tru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC  := constraints/$(DESIGN).flow.sdc
+SDC_FILES := $(FLOW_SDC) constraints/$(DESIGN).common.sdc constraints/$(DESIGN).ports.sdc
+
+# ---------------------------------------------------------------- libraries
+# Slow corner, LVT first because the first library sets the units and the
+# main Vt, then RVT and SLVT, and the macro views last.
+VT_FLAVOURS := LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x128.lib \
+  $(LIB_DIR)/fakeram7_128x64.lib
+
+TECH_LEF   := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
+
+export DESIGN THREADS BUILD_DIR KIT_DIR SLOW_LIBS FLOW_SDC
+export TOP := $(DESIGN)
+export RTL_FILES
+export LIB_FILES := $(SLOW_LIBS)
+export SYNTH_DIR := $(BUILD_DIR)/synth
+
+include tools/tools.mk
+export SIGNOFF_SDC_DIR
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+
+.PHONY: all synth rules floorplan taps pdn scan place def picture \
+        check_floorplan check_floorplan_bad check_tracks_bad clean FORCE
+.DELETE_ON_ERROR:
+
+all: place def picture check_floorplan
+
+# ---------------------------------------------------------------- synthesis
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/synth.sig: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
+	$(call signature,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.sig
+	@mkdir -p $(LOG_DIR) $(SYNTH_DIR)
+	$(call synthesize,$(LOG_DIR)/1_synth.log)
+	cp $(SYNTH_DIR)/$(DESIGN).v $@
+
+# ---------------------------------------------------------------- rules
+RULES := $(BUILD_DIR)/rules/padding.tcl $(BUILD_DIR)/rules/trunk.tcl $(BUILD_DIR)/rules/reserved_tracks.tcl
+
+rules: $(RULES)
+
+$(BUILD_DIR)/rules.sig: $(wildcard flow/rules/*.tcl) FORCE
+	$(call signature,$(wildcard flow/rules/*.tcl) $(TECH_LEF) $(CELL_LEFS) $(KIT_TRACKS),)
+
+$(BUILD_DIR)/rules/padding.tcl: $(BUILD_DIR)/rules.sig
+	@mkdir -p $(@D)
+	tclsh flow/rules/padding.tcl $@ $(CELL_LEFS)
+
+$(BUILD_DIR)/rules/trunk.tcl: $(BUILD_DIR)/rules.sig
+	@mkdir -p $(@D)
+	tclsh flow/rules/trunk.tcl $@ $(TECH_LEF)
+
+$(BUILD_DIR)/rules/reserved_tracks.tcl: $(BUILD_DIR)/rules.sig
+	@mkdir -p $(@D)
+	tclsh flow/rules/reserved_tracks.tcl $@ $(TECH_LEF) $(KIT_TRACKS)
+
+# ---------------------------------------------------------------- layout stages
+# stage NAME, OUTPUT, SCRIPT, INPUTS
+define stage
+$(1): $(BUILD_DIR)/$(2)
+
+$(BUILD_DIR)/$(1).sig: $(3) $(4) $(FLOW_COMMON) FORCE
+	$$(call signature,$(3) $(4) $(FLOW_COMMON),)
+
+$(BUILD_DIR)/$(2): $(BUILD_DIR)/$(1).sig
+	@mkdir -p $(LOG_DIR)
+	$$(call layout,$(3),$(LOG_DIR)/$(1).log)
+endef
+
+$(eval $(call stage,floorplan,2_floorplan.odb,flow/floorplan.tcl,$(BUILD_DIR)/1_synth.v $(SDC_FILES) $(BUILD_DIR)/rules/reserved_tracks.tcl))
+$(eval $(call stage,taps,3_taps.odb,flow/taps.tcl,$(BUILD_DIR)/2_floorplan.odb))
+$(eval $(call stage,pdn,4_pdn.odb,flow/pdn.tcl,$(BUILD_DIR)/3_taps.odb scripts/check_reserved_tracks.tcl $(BUILD_DIR)/rules/reserved_tracks.tcl))
+$(eval $(call stage,scan,5_scan.odb,flow/scan_swap.tcl,$(BUILD_DIR)/4_pdn.odb))
+$(eval $(call stage,place,6_place.odb,flow/place.tcl,$(BUILD_DIR)/5_scan.odb $(SDC_FILES) $(BUILD_DIR)/rules/padding.tcl))
+$(eval $(call stage,def,placed.def,flow/write_def.tcl,$(BUILD_DIR)/6_place.odb))
+
+# ---------------------------------------------------------------- picture
+picture: doc/images/placed.png
+
+$(BUILD_DIR)/picture.sig: $(BUILD_DIR)/placed.def flow/picture.tcl flow/settings.tcl FORCE
+	$(call signature,$(BUILD_DIR)/placed.def flow/picture.tcl flow/settings.tcl,)
+
+doc/images/placed.png: $(BUILD_DIR)/picture.sig
+	@mkdir -p $(@D) $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD_DIR)/placed_full.png openroad -exit -no_splash flow/picture.tcl \
+	  > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	# The viewer leaves out cells under a pixel, so the picture is drawn
+	# large and reduced afterwards.
+	convert $(BUILD_DIR)/placed_full.png -resize 800x -colors 64 $@
+
+# ---------------------------------------------------------------- checks
+check_floorplan: $(BUILD_DIR)/6_place.odb
+	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
+	@grep -E '^(PASS|FAIL|floorplan check)' $(LOG_DIR)/check_floorplan.log
+
+# Shows the check failing on a floorplan with a macro turned the wrong
+# way and a pin on the wrong edge; the target succeeds only if it fails.
+check_floorplan_bad: $(BUILD_DIR)/6_place.odb
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/floorplan_bad.tcl $(LAYOUT) -log $(LOG_DIR)/check_floorplan_bad.log \
+	    scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else grep -E '^FAIL' $(LOG_DIR)/check_floorplan_bad.log; fi
+
+# Shows the reserved-track check failing on a strap laid on a reserved track.
+check_tracks_bad: $(BUILD_DIR)/4_pdn.odb
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/reserved_track_bad.tcl CHECK_DB=$(BUILD_DIR)/4_pdn.odb \
+	    $(LAYOUT) -log $(LOG_DIR)/check_tracks_bad.log scripts/check_reserved_tracks.tcl > /dev/null 2>&1; then \
+	  echo "check_reserved_tracks passed a bad grid"; exit 1; \
+	else grep -E '^FAIL|reserved' $(LOG_DIR)/check_tracks_bad.log | head -5; fi
+
+clean:
+	rm -rf $(BUILD_DIR)

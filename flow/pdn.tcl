@@ -1,0 +1,254 @@
+# ======================================================================
+# pdn.tcl
+# M8 and M9 mesh with stacks clear of reserved tracks
+# ======================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build_dir/3_taps.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+
+# ---------------------------------------------------------------- supplies
+add_global_connection -net $power_net  -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power $power_net -ground $ground_net
+
+# ---------------------------------------------------------------- mesh
+# The generator lays the rails and the M8 and M9 straps only. No supply
+# strap lies on M2 to M7, and the stacks between rails and straps are
+# drawn below, because its own stacks would land on reserved tracks.
+set first_m9_centre [expr {$m9_centre_phase + ceil(($core_left + 2.0 - $m9_centre_phase) / $m9_centre_step) * $m9_centre_step}]
+# The generator counts a strap offset to the strap centre.
+set m9_offset [expr {$first_m9_centre - $core_left}]
+set m8_offset [expr {$m8_pitch / 4.0}]
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+  -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_to_m9_cut
+pdngen
+
+# ---------------------------------------------------------------- stack vias
+# One cut for each layer pair, with metal sized to the minimum area of
+# each layer, so that no patch wire is needed.
+proc make_via {name lower lower_box cut cut_box upper upper_box} {
+  global block tech dbu
+  set via [odb::dbVia_create $block $name]
+  foreach {layer box} [list $lower $lower_box $cut $cut_box $upper $upper_box] {
+    lassign $box width height
+    set half_x [expr {round($width * $dbu / 2.0)}]
+    set half_y [expr {round($height * $dbu / 2.0)}]
+    odb::dbBox_create $via [$tech findLayer $layer] [expr {-$half_x}] [expr {-$half_y}] $half_x $half_y
+  }
+  return $via
+}
+
+#                      lower  box           cut  box           upper  box
+set via_23 [make_via stack_23 M2 {0.028 0.018} V2 {0.018 0.018} M3 {0.018 0.040}]
+set via_34 [make_via stack_34 M3 {0.018 0.040} V3 {0.018 0.024} M4 {0.084 0.024}]
+set via_45 [make_via stack_45 M4 {0.084 0.024} V4 {0.024 0.024} M5 {0.024 0.084}]
+set via_56 [make_via stack_56 M5 {0.024 0.084} V5 {0.024 0.032} M6 {0.070 0.032}]
+set via_67 [make_via stack_67 M6 {0.070 0.032} V6 {0.032 0.032} M7 {0.032 0.070}]
+set via_78 [make_via stack_78 M7 {0.032 0.070} V7 {0.032 0.032} M8 {0.190 0.040}]
+set via_89 [make_via stack_89 M8 {0.190 0.040} V8 {0.040 0.040} M9 {0.040 0.190}]
+
+# ---------------------------------------------------------------- grid shapes
+proc net_shapes {net layer_name} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name} {
+        lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set nets [list [$block findNet $power_net] [$block findNet $ground_net]]
+set m8_straps [dict create]
+foreach net $nets {
+  dict set m8_straps [$net getName] [net_shapes $net M8]
+}
+
+# Supply pin stripes of the macros on M4, in die coordinates
+proc macro_stripes {net_name} {
+  global block
+  set stripes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set origin_x [[$inst getBBox] xMin]
+    set origin_y [[$inst getBBox] yMin]
+    set orient [$inst getOrient]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getName] ne $net_name} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set x1 [$box xMin]
+          set y1 [$box yMin]
+          set x2 [$box xMax]
+          set y2 [$box yMax]
+          if {$orient eq "MY" || $orient eq "R180"} {
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+          }
+          if {$orient eq "MX" || $orient eq "R180"} {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+          }
+          lappend stripes [list [expr {$origin_x + $x1}] [expr {$origin_y + $y1}] \
+                                [expr {$origin_x + $x2}] [expr {$origin_y + $y2}]]
+        }
+      }
+    }
+  }
+  return $stripes
+}
+
+# ---------------------------------------------------------------- stack rules
+# M6 tracks lie at 16 + 64 j nm, and every fifth one is reserved. A stack
+# crosses M6 on a free track, so its 32 nm pad keeps the minimum spacing
+# to a wire on the reserved one.
+set m6_offset  [expr {round(0.016 * $dbu)}]
+set m6_pitch   [expr {round(0.064 * $dbu)}]
+set m5_offset  [expr {round(0.012 * $dbu)}]
+set m5_pitch   [expr {round(0.048 * $dbu)}]
+set m8_pad_half [expr {round(0.020 * $dbu)}]
+set m8_space    [expr {round(0.040 * $dbu)}]
+
+proc free_m6_track {y} {
+  global m6_offset m6_pitch
+  set index [expr {($y - $m6_offset) / $m6_pitch}]
+  return [expr {$index % 5 != 0}]
+}
+
+# Where the M8 pad at y meets a strap: 0 clear, 1 inside one of the own
+# net, -1 too near one of the other net
+proc m8_state {net_name y} {
+  global m8_straps m8_pad_half m8_space
+  set state 0
+  dict for {name straps} $m8_straps {
+    foreach strap $straps {
+      lassign $strap x1 y1 x2 y2
+      if {$name eq $net_name} {
+        if {$y - $m8_pad_half >= $y1 && $y + $m8_pad_half <= $y2} {
+          set state 1
+        }
+      } elseif {$y + $m8_pad_half + $m8_space > $y1 && $y - $m8_pad_half - $m8_space < $y2} {
+        return -1
+      }
+    }
+  }
+  return $state
+}
+
+# Nearest free M6 track to y whose M8 pad is clear of the other net
+proc stack_level {net_name y} {
+  global m6_offset m6_pitch
+  set base [expr {$m6_offset + round(double($y - $m6_offset) / $m6_pitch) * $m6_pitch}]
+  for {set step 0} {$step < 64} {incr step} {
+    foreach sign {1 -1} {
+      set candidate [expr {$base + $sign * $step * $m6_pitch}]
+      if {[free_m6_track $candidate] && [m8_state $net_name $candidate] >= 0} {
+        return $candidate
+      }
+    }
+  }
+  error "no free M6 track near y = $y for $net_name"
+}
+
+# ---------------------------------------------------------------- stacks
+set stacks 0
+set jogs 0
+set margin [expr {round(0.3 * $dbu)}]
+foreach net $nets {
+  set net_name [$net getName]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set centres {}
+  foreach strap [net_shapes $net M9] {
+    lassign $strap x1 y1 x2 y2
+    set centre [expr {($x1 + $x2) / 2}]
+    set phase [expr {($centre - round($m9_centre_phase * $dbu)) % round($m9_centre_step * $dbu)}]
+    if {$phase != 0} {
+      error "M9 strap of $net_name at x = $centre is off the reserved-track windows"
+    }
+    lappend centres $centre
+  }
+  set centres [lsort -integer -unique $centres]
+
+  set targets {}
+  foreach rail [net_shapes $net M2] {
+    lappend targets [concat M2 $rail]
+  }
+  foreach stripe [macro_stripes $net_name] {
+    lappend targets [concat M4 $stripe]
+  }
+
+  set levels [dict create]
+  foreach target $targets {
+    lassign $target layer x1 y1 x2 y2
+    set y [expr {($y1 + $y2) / 2}]
+    foreach centre $centres {
+      if {$centre - $margin < $x1 || $centre + $margin > $x2} {
+        continue
+      }
+      # M5 is on a 48 nm grid and M7 on a 64 nm one, so the lower part of
+      # the stack stands on the M5 track nearest the strap centre.
+      set x5 [expr {$m5_offset + round(double($centre - $m5_offset) / $m5_pitch) * $m5_pitch}]
+      if {$layer eq "M2"} {
+        odb::dbSBox_create $swire $via_23 $x5 $y STRIPE
+        odb::dbSBox_create $swire $via_34 $x5 $y STRIPE
+      }
+      odb::dbSBox_create $swire $via_45 $x5 $y STRIPE
+
+      set level [stack_level $net_name $y]
+      if {$level != $y} {
+        set half_width [expr {round(0.012 * $dbu)}]
+        odb::dbSBox_create $swire [$tech findLayer M5] \
+          [expr {$x5 - $half_width}] [expr {min($y, $level) - $half_width}] \
+          [expr {$x5 + $half_width}] [expr {max($y, $level) + $half_width}] STRIPE
+        incr jogs
+      }
+      if {[dict exists $levels "$centre,$level"]} {
+        incr stacks
+        continue
+      }
+      dict set levels "$centre,$level" 1
+      odb::dbSBox_create $swire $via_56 $x5 $level STRIPE
+      odb::dbSBox_create $swire $via_67 $centre $level STRIPE
+      odb::dbSBox_create $swire $via_78 $centre $level STRIPE
+      if {[m8_state $net_name $level] == 0} {
+        odb::dbSBox_create $swire $via_89 $centre $level STRIPE
+      }
+      incr stacks
+    }
+  }
+}
+puts "pdn: $stacks stacks, $jogs of them with an M5 jog"
+
+# ---------------------------------------------------------------- checks
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+write_db $build_dir/4_pdn.odb
+
+set ::env(CHECK_DB) $build_dir/4_pdn.odb
+source [file join [file dirname [info script]] .. scripts check_reserved_tracks.tcl]
