@@ -98,7 +98,7 @@ $(eval $(call stage,floorplan,2_floorplan.odb,flow/floorplan.tcl,$(BUILD_DIR)/1_
 $(eval $(call stage,taps,3_taps.odb,flow/taps.tcl,$(BUILD_DIR)/2_floorplan.odb))
 $(eval $(call stage,pdn,4_pdn.odb,flow/pdn.tcl,$(BUILD_DIR)/3_taps.odb scripts/check_reserved_tracks.tcl $(BUILD_DIR)/rules/reserved_tracks.tcl))
 $(eval $(call stage,scan,5_scan.odb,flow/scan_swap.tcl,$(BUILD_DIR)/4_pdn.odb))
-$(eval $(call stage,place,6_place.odb,flow/place.tcl,$(BUILD_DIR)/5_scan.odb $(SDC_FILES) $(BUILD_DIR)/rules/padding.tcl))
+$(eval $(call stage,place,6_place.odb,flow/place.tcl,$(BUILD_DIR)/5_scan.odb $(SDC_FILES) $(RULES)))
 $(eval $(call stage,def,placed.def,flow/write_def.tcl,$(BUILD_DIR)/6_place.odb))
 
 # ---------------------------------------------------------------- picture

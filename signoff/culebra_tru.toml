@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------
+# culebra_tru.toml
+# Sign-off configuration of the flat block
+# ------------------------------------------------------------------------
+
+include = ["signoff/culebra_tru.limits.toml", "signoff/culebra_tru.power.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/culebra_tru/1_synth.v"
+def   = "build/culebra_tru/final.def"
+gds   = "build/culebra_tru/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/culebra_tru.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/culebra_tru.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+# Views from the platform; the behavioural models are the project's own,
+# since the platform ships none for fakeram7_128x64.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "asynchronous resets, each released by two-stage reset synchronizers on clk and pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*config_toggle*", "*status_toggle*"]
+reason = "configuration and status toggles, each through a two-stage tru_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*held_config*", "*status_tiles*", "*status_early*", "*status_missing*", "*status_pit*", "*status_solve_time*"]
+reason = "held configuration and status, stable while the receiving side loads them on a synchronized toggle change"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["apb_pready"]
+reason = "the APB completer has no wait state, so PREADY is tied high"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "no logic depends on test mode yet; the port is kept for the tester interface"
