@@ -1,0 +1,22 @@
+.. ======================================================================
+.. runs.rst
+.. Table of the runs that decided something
+.. ======================================================================
+
+====
+Runs
+====
+
+Each run below has a record of its own in this folder. Slacks are at SS
+(0.63 V, 100 C) with 5% derates and 25 ps of setup uncertainty, with ideal
+clocks before the clock tree, and rest on the typical-only SRAM model, so they
+are estimates. Cells count every instance, macros aside. Cell area is the
+standard-cell area, macros aside.
+
+=================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
+run                commit   stage      WNS ps           TNS ns  hold     overflow  DRC      cell area um2  cells
+=================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
+first-synthesis    6ad5067  synthesis  -108 (estimate)  --      --       --        --       15,403         112,578
+lanes-2-synthesis  6ad5067  synthesis  --               --      --       --        --       12,842         95,129
+first-placement    3be1779  placement  -123.9           -63.7   not run  not run   not run  19,638         140,557
+=================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
