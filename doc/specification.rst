@@ -549,6 +549,11 @@ At four lanes the V-cycle is 5.0% inside its limit. The waits of section 7.5
 cost 89 cycles of a V-cycle at either lane count, and the rest is the passes
 themselves.
 
+LANES = 3 is rejected at elaboration, because the restriction of level 0 sums
+the residuals of two adjacent lanes and so needs an even lane count. With the
+attribute pass, a tile at LANES = 2 takes about 92,400 cycles, above the
+65,536 in which the next tile scans in, so the block is built with four lanes.
+
 8. Tile flow and sequencing
 ===========================
 
@@ -1120,4 +1125,20 @@ be run after routing.
 14. Scan
 ========
 
-.. section written with the scan scripts
+Every functional flop is a scan flop (SDFH) in one of 24 chains, whose lengths
+differ by at most one. In shift mode scan_mode and scan_en are 1, and clk and
+pclk come from one 100 MHz tester clock, in phase at the ports. A chain keeps
+to one clock domain, but may pass once from clk to pclk flops through a lockup
+latch. No chain ends on the first stage of a synchronizer. scan_en has its own
+buffer tree.
+
+The six asynchronous flops of the three reset synchronizers (u_rst_sync,
+u_clk_reset_sync and u_presetn_sync, two stages each) have no scan twin in the
+kit, because no scan flop has an asynchronous reset. They stay out of the
+chains, and their outputs are held by the resets in test.
+
+The flop swap runs after the floorplan and ties SE to scan_en and SI to the
+flop's own output, so that no new path starts at SI before stitching. The
+chains are stitched by location after global placement. The stitching and the
+shift simulation through every chain are not built yet, so scan_out is tied to
+0 and the sign-off configuration lists the scan ports as inserted.
