@@ -381,9 +381,12 @@ T       first reads presented to the wrappers
 T + 1   second reads presented
 T + 3   first read data taken into the shared read registers (bank select)
 T + 4   second read data taken, word window advanced
-T + 6   lane stage 1, once the next item's heights are in the window
-T + 7   lane stage 2
-T + 8   lane stage 3
+T + 5   lane controls and the level-4 right-hand side sat16(f_4 - mean4)
+        registered for each lane
+T + 6   lane stage 1, operands and carry-save sum, once the next item's
+        heights are in the window
+T + 7   lane stage 2, full sum
+T + 8   lane stage 3, rounding, saturation and merge
 T + 9   write presented to the wrappers
 T + 10  word written in the macro
 T + 17  write presented, for the level-1 correction only

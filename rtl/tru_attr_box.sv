@@ -66,11 +66,16 @@ module tru_attr_box (
   logic signed [15:0]  plane_z [4];
   logic signed [35:0]  plane_value [4];
 
+  logic                difference_valid;
+  logic                difference_last;
+  logic [3:0]          difference_mask;
+  logic signed [35:0]  difference [4];
+
   logic                height_valid;
   logic                height_last;
-  logic [3:0]          height_mask;
-  logic signed [35:0]  height [4];
-  logic signed [17:0]  height_clamped [4];
+  logic signed [36:0]  height_pair [2];
+  logic signed [17:0]  height_high [4];
+  logic signed [17:0]  height_low [4];
   logic [3:0]          height_above;
   logic [3:0]          height_below;
 
@@ -257,40 +262,58 @@ module tru_attr_box (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      height_valid <= 1'b0;
-      height_last  <= 1'b0;
+      difference_valid <= 1'b0;
+      difference_last  <= 1'b0;
+      height_valid     <= 1'b0;
+      height_last      <= 1'b0;
     end else begin
-      height_valid <= plane_valid;
-      height_last  <= plane_last;
+      difference_valid <= plane_valid;
+      difference_last  <= plane_last;
+      height_valid     <= difference_valid;
+      height_last      <= difference_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    height_mask <= plane_mask;
+    difference_mask <= plane_mask;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_difference
+    always_ff @(posedge clk) begin
+      difference[i] <= 36'(plane_z[i]) - plane_value[i];
+    end
   end
 
   // d stays exact for the volume. Peak and area use d clamped to 18 bits,
-  // which gives the same sat16 peak and the same comparisons with T.
+  // which gives the same sat16 peak and the same comparisons with T. The
+  // comparisons read d itself, since T lies well inside the clamp range.
+  // Pixels outside the box take the value that loses the peak search.
   for (genvar i = 0; i < 4; i++) begin : g_height
-    logic signed [35:0] difference;
     logic signed [17:0] clamped;
 
-    assign difference = 36'(plane_z[i]) - plane_value[i];
     always_comb begin
-      if (difference > 36'sd131071) begin
+      if (difference[i] > 36'sd131071) begin
         clamped = D_MAX;
-      end else if (difference < -36'sd131072) begin
+      end else if (difference[i] < -36'sd131072) begin
         clamped = D_MIN;
       end else begin
-        clamped = 18'(difference);
+        clamped = 18'(difference[i]);
       end
     end
 
     always_ff @(posedge clk) begin
-      height[i]         <= difference;
-      height_clamped[i] <= clamped;
-      height_above[i]   <= plane_mask[i] && (19'(clamped) >= $signed({3'b000, threshold}));
-      height_below[i]   <= plane_mask[i] && (19'(clamped) <= -$signed({3'b000, threshold}));
+      height_high[i]  <= difference_mask[i] ? clamped : D_MIN;
+      height_low[i]   <= difference_mask[i] ? clamped : D_MAX;
+      height_above[i] <= difference_mask[i] && (difference[i] >= $signed({20'd0, threshold}));
+      height_below[i] <= difference_mask[i] && (difference[i] <= -$signed({20'd0, threshold}));
+    end
+  end
+
+  // Volume in pairs of pixels
+  for (genvar i = 0; i < 2; i++) begin : g_volume
+    always_ff @(posedge clk) begin
+      height_pair[i] <= (difference_mask[2*i] ? 37'(difference[2*i]) : 37'sd0)
+                      + (difference_mask[2*i+1] ? 37'(difference[2*i+1]) : 37'sd0);
     end
   end
 
@@ -299,17 +322,8 @@ module tru_attr_box (
   // ----------------------------------------------------------------------
 
   for (genvar i = 0; i < 2; i++) begin : g_pair
-    logic signed [17:0] first_high;
-    logic signed [17:0] second_high;
-    logic signed [17:0] first_low;
-    logic signed [17:0] second_low;
-
-    assign first_high   = height_mask[2*i] ? height_clamped[2*i] : D_MIN;
-    assign second_high  = height_mask[2*i+1] ? height_clamped[2*i+1] : D_MIN;
-    assign first_low    = height_mask[2*i] ? height_clamped[2*i] : D_MAX;
-    assign second_low   = height_mask[2*i+1] ? height_clamped[2*i+1] : D_MAX;
-    assign pair_high[i] = (first_high > second_high) ? first_high : second_high;
-    assign pair_low[i]  = (first_low < second_low) ? first_low : second_low;
+    assign pair_high[i] = (height_high[2*i] > height_high[2*i+1]) ? height_high[2*i] : height_high[2*i+1];
+    assign pair_low[i]  = (height_low[2*i] < height_low[2*i+1]) ? height_low[2*i] : height_low[2*i+1];
   end
 
   always_ff @(posedge clk) begin
@@ -323,10 +337,7 @@ module tru_attr_box (
   end
 
   always_ff @(posedge clk) begin
-    half_volume <= (height_mask[0] ? 38'(height[0]) : 38'sd0)
-                 + (height_mask[1] ? 38'(height[1]) : 38'sd0)
-                 + (height_mask[2] ? 38'(height[2]) : 38'sd0)
-                 + (height_mask[3] ? 38'(height[3]) : 38'sd0);
+    half_volume <= 38'(height_pair[0]) + 38'(height_pair[1]);
     half_high   <= (pair_high[0] > pair_high[1]) ? pair_high[0] : pair_high[1];
     half_low    <= (pair_low[0] < pair_low[1]) ? pair_low[0] : pair_low[1];
     half_above  <= 3'(height_above[0]) + 3'(height_above[1]) + 3'(height_above[2]) + 3'(height_above[3]);

@@ -10,6 +10,8 @@ module tru_lane
 
   // Item controls
   input  logic [1:0]   kind,
+  input  logic [7:0]   pixel_correct,
+  input  logic [7:0]   pixel_residual,
   input  logic         colour,
   input  logic         zero_start,
   input  logic         bottom_level,
@@ -18,11 +20,10 @@ module tru_lane
   input  logic         bottom_edge,
   input  logic         first_word,
   input  logic         last_word,
-  input  logic         coarse_half,
+  input  logic [7:0]   coarse_half,
   input  logic         coarse_first,
   input  logic         coarse_last,
   input  logic         own_from_rhs,
-  input  logic [15:0]  mean,
 
   // Height window
   input  logic [127:0] up_word,
@@ -31,6 +32,7 @@ module tru_lane
   input  logic [15:0]  center_prev,
   input  logic [15:0]  center_next,
   input  logic [127:0] rhs_word,
+  input  logic [127:0] bottom_rhs_word,
 
   // Coarse window for the correction
   input  logic [127:0] parent_word,
@@ -59,7 +61,7 @@ module tru_lane
   endfunction
 
   // ====================================================================
-  // Stage 1: operands and first sums
+  // Stage 1: operands and carry-save sum
   // ====================================================================
 
   logic signed [15:0] height      [8];
@@ -75,24 +77,20 @@ module tru_lane
   logic signed [15:0] coarse_b    [8];
   logic signed [15:0] coarse_c    [8];
   logic signed [15:0] coarse_d    [8];
-  logic signed [19:0] first_in    [8][3];
-  logic signed [19:0] second_in   [8][3];
-  logic signed [20:0] spare_sum   [8];
-  logic signed [20:0] third       [8];
-  logic signed [16:0] negative_mean;
-  logic               is_correct;
-
-  assign is_correct    = (kind == PASS_CORRECT);
-  assign negative_mean = -17'(signed'(mean));
+  logic signed [20:0] operand     [8][8];
+  logic signed [15:0] bottom_rhs  [8];
+  logic signed [20:0] level_sum   [8][5];
+  logic signed [20:0] level_carry [8][5];
 
   // Heights read as zero in a zero-start pass, ghosts included
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      height[p] = zero_start ? 16'sd0 : center_word[16*p +: 16];
-      above[p]  = top_edge ? height[p] : (zero_start ? 16'sd0 : up_word[16*p +: 16]);
-      below[p]  = bottom_edge ? height[p] : (zero_start ? 16'sd0 : down_word[16*p +: 16]);
-      rhs[p]    = rhs_word[16*p +: 16];
-      own[p]    = own_from_rhs ? rhs_word[16*p +: 16] : center_word[16*p +: 16];
+      height[p]     = zero_start ? 16'sd0 : center_word[16*p +: 16];
+      above[p]      = zero_start ? 16'sd0 : (top_edge ? center_word[16*p +: 16] : up_word[16*p +: 16]);
+      below[p]      = zero_start ? 16'sd0 : (bottom_edge ? center_word[16*p +: 16] : down_word[16*p +: 16]);
+      rhs[p]        = rhs_word[16*p +: 16];
+      bottom_rhs[p] = bottom_rhs_word[16*p +: 16];
+      own[p]        = own_from_rhs ? rhs_word[16*p +: 16] : center_word[16*p +: 16];
     end
     for (int p = 1; p < 8; p++) begin
       left[p] = height[p-1];
@@ -100,8 +98,8 @@ module tru_lane
     for (int p = 0; p < 7; p++) begin
       right[p] = height[p+1];
     end
-    left[0]  = first_word ? height[0] : (zero_start ? 16'sd0 : center_prev);
-    right[7] = last_word ? height[7] : (zero_start ? 16'sd0 : center_next);
+    left[0]  = zero_start ? 16'sd0 : (first_word ? center_word[15:0] : center_prev);
+    right[7] = zero_start ? 16'sd0 : (last_word ? center_word[127:112] : center_next);
   end
 
   // Coarse row words with the neighbouring words' edge values
@@ -119,7 +117,7 @@ module tru_lane
   // Any coarse value outside the coarse grid is replaced by e(i, j)
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      automatic int  position      = 4 * coarse_half + p / 2;
+      automatic int  position      = 4 * coarse_half[p] + p / 2;
       automatic int  side          = (p % 2 == 1) ? position + 1 : position - 1;
       automatic logic column_valid = !((side < 0 && coarse_first) || (side > 7 && coarse_last));
       coarse_a[p] = parent[position];
@@ -129,67 +127,79 @@ module tru_lane
     end
   end
 
-  // Every kind ends in one three-input sum in stage 2. Constants and
-  // negations are folded into the stage-1 operands, and the correction
-  // adds 16 h there, since (q + 16 h) >>> 4 equals (q >>> 4) + h.
-  //   relax      (above + below + 3) + (left + right) + ~rhs
-  //   residual   (~above + ~below + f) + (~left + ~right + 4 h) + 4
-  //   correction (9 a + 2 b) + (3 c + d) + (b + 16 h + 8)
+  // Each kind is a sum of eight operands, with constants and negations
+  // folded in. The correction adds 16 h, since (q + 16 h) >>> 4 equals
+  // (q >>> 4) + h. The kind and the coarse half come as one register copy
+  // a pixel, to keep their load off stage 1.
+  //   relax      above + below + left + right + 3 + ~rhs
+  //   residual   ~above + ~below + ~left + ~right + 4 h + f + 4
+  //   correction 8 a + a + 2 c + c + d + 2 b + b + (16 h + 8)
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      if (is_correct) begin
-        spare_sum[p] = 21'(coarse_b[p]) + 21'(signed'({own[p], 4'b1000}));
+      if (pixel_correct[p]) begin
+        operand[p][0] = 21'(coarse_a[p]) <<< 3;
+        operand[p][1] = 21'(coarse_a[p]);
+        operand[p][2] = 21'(coarse_c[p]) <<< 1;
+        operand[p][3] = 21'(coarse_c[p]);
+        operand[p][4] = 21'(coarse_d[p]);
+        operand[p][5] = 21'(coarse_b[p]) <<< 1;
+        operand[p][6] = 21'(coarse_b[p]);
+        operand[p][7] = 21'(signed'({own[p], 4'b1000}));
+      end else if (pixel_residual[p]) begin
+        operand[p][0] = 21'(~above[p]);
+        operand[p][1] = 21'(~below[p]);
+        operand[p][2] = 21'(~left[p]);
+        operand[p][3] = 21'(~right[p]);
+        operand[p][4] = 21'(height[p]) <<< 2;
+        operand[p][5] = 21'(rhs[p]);
+        operand[p][6] = 21'sd4;
+        operand[p][7] = 21'sd0;
       end else begin
-        spare_sum[p] = 21'(rhs[p]) + 21'(negative_mean);
+        operand[p][0] = 21'(above[p]);
+        operand[p][1] = 21'(below[p]);
+        operand[p][2] = 21'(left[p]);
+        operand[p][3] = 21'(right[p]);
+        operand[p][4] = 21'sd0;
+        if (bottom_level) begin
+          operand[p][5] = 21'(~bottom_rhs[p]);
+        end else begin
+          operand[p][5] = 21'(~rhs[p]);
+        end
+        operand[p][6] = 21'sd3;
+        operand[p][7] = 21'sd0;
       end
-      case (kind)
-        PASS_CORRECT: begin
-          first_in[p][0]  = 20'(coarse_a[p]) <<< 3;
-          first_in[p][1]  = 20'(coarse_a[p]);
-          first_in[p][2]  = 20'(coarse_b[p]) <<< 1;
-          second_in[p][0] = 20'(coarse_c[p]) <<< 1;
-          second_in[p][1] = 20'(coarse_c[p]);
-          second_in[p][2] = 20'(coarse_d[p]);
-          third[p]        = spare_sum[p];
-        end
-        PASS_RESIDUAL: begin
-          first_in[p][0]  = 20'(~above[p]);
-          first_in[p][1]  = 20'(~below[p]);
-          first_in[p][2]  = 20'(rhs[p]);
-          second_in[p][0] = 20'(~left[p]);
-          second_in[p][1] = 20'(~right[p]);
-          second_in[p][2] = 20'(height[p]) <<< 2;
-          third[p]        = 21'sd4;
-        end
-        default: begin
-          first_in[p][0]  = 20'(above[p]);
-          first_in[p][1]  = 20'(below[p]);
-          first_in[p][2]  = 20'sd3;
-          second_in[p][0] = 20'(left[p]);
-          second_in[p][1] = 20'(right[p]);
-          second_in[p][2] = 20'sd0;
-          if (bottom_level) begin
-            third[p] = 21'(~sat16(22'(spare_sum[p])));
-          end else begin
-            third[p] = 21'(~rhs[p]);
-          end
-        end
-      endcase
     end
   end
 
-  logic signed [19:0] stage1_first   [8];
-  logic signed [19:0] stage1_second  [8];
-  logic signed [20:0] stage1_third   [8];
+  // Carry-save tree
+  function automatic logic [41:0] compress(input logic [20:0] a, input logic [20:0] b,
+                                           input logic [20:0] c);
+    logic [20:0] sum;
+    logic [20:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      {level_carry[p][0], level_sum[p][0]} = compress(operand[p][0], operand[p][1], operand[p][2]);
+      {level_carry[p][1], level_sum[p][1]} = compress(operand[p][3], operand[p][4], operand[p][5]);
+      {level_carry[p][2], level_sum[p][2]} = compress(level_sum[p][0], level_carry[p][0], level_sum[p][1]);
+      {level_carry[p][3], level_sum[p][3]} = compress(level_carry[p][1], operand[p][6], operand[p][7]);
+      {level_carry[p][4], level_sum[p][4]} = compress(level_sum[p][2], level_carry[p][2], level_sum[p][3]);
+    end
+  end
+
+  logic signed [20:0] stage1_sum     [8];
+  logic signed [20:0] stage1_carry   [8];
   logic signed [15:0] stage1_height  [8];
   logic [1:0]         stage1_kind;
   logic [7:0]         stage1_update;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      stage1_first[p]  <= first_in[p][0] + first_in[p][1] + first_in[p][2];
-      stage1_second[p] <= second_in[p][0] + second_in[p][1] + second_in[p][2];
-      stage1_third[p]  <= third[p];
+      {stage1_carry[p], stage1_sum[p]} <= compress(level_sum[p][4], level_carry[p][4], level_carry[p][3]);
       stage1_height[p] <= height[p];
       stage1_update[p] <= ((row_odd ^ p[0]) == colour);
     end
@@ -207,7 +217,7 @@ module tru_lane
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      stage2_total[p]  <= 21'(stage1_first[p]) + 21'(stage1_second[p]) + stage1_third[p];
+      stage2_total[p]  <= stage1_sum[p] + stage1_carry[p];
       stage2_height[p] <= stage1_height[p];
     end
     stage2_kind   <= stage1_kind;

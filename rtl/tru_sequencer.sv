@@ -81,6 +81,7 @@ module tru_sequencer
   engine_state_t engine;
   logic          fill_pointer;
   logic          solve_pointer;
+  logic          solve_select;
   logic          early_a;
   logic          early_b;
   logic          missing_a;
@@ -123,12 +124,15 @@ module tru_sequencer
   end
 
   // Tiles fill and solve in arrival order, so both pointers alternate.
+  // solve_select is a copy of solve_pointer that drives only the wide
+  // configuration selects, so that their load stays off the state logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_a          <= BUFFER_FREE;
       state_b          <= BUFFER_FREE;
       fill_pointer     <= 1'b0;
       solve_pointer    <= 1'b0;
+      solve_select     <= 1'b0;
       buffer_available <= 1'b0;
       filling          <= 1'b0;
       solver_owns_a    <= 1'b0;
@@ -138,6 +142,7 @@ module tru_sequencer
       state_b          <= state_b_next;
       fill_pointer     <= fill_pointer ^ tile_start;
       solve_pointer    <= solve_pointer ^ solve_end;
+      solve_select     <= solve_pointer ^ solve_end;
       buffer_available <= config_loaded && ((fill_pointer ^ tile_start) ? (state_b_next == BUFFER_FREE) : (state_a_next == BUFFER_FREE));
       filling          <= (state_a_next == BUFFER_FILLING) || (state_b_next == BUFFER_FILLING);
       solver_owns_a    <= state_a_next == BUFFER_SOLVING;
@@ -216,7 +221,7 @@ module tru_sequencer
   logic        post_none;
   logic        advance;
 
-  assign solve_config = solve_pointer ? cfg_b : cfg_a;
+  assign solve_config = solve_select ? cfg_b : cfg_a;
   assign advance      = pass_valid && pass_ready;
 
   // Pass counts, with zero read as one where the register says so
@@ -399,9 +404,9 @@ module tru_sequencer
   // Output copy of the tile
   always_ff @(posedge clk) begin
     if (solve_end) begin
-      out_config  <= solve_pointer ? cfg_b : cfg_a;
-      out_early   <= solve_pointer ? early_b : early_a;
-      out_missing <= solve_pointer ? missing_b : missing_a;
+      out_config  <= solve_select ? cfg_b : cfg_a;
+      out_early   <= solve_select ? early_b : early_a;
+      out_missing <= solve_select ? missing_b : missing_a;
     end
   end
 

@@ -60,6 +60,16 @@ module tru_solver
     logic [3:0] word;
   } item_t;
 
+  function automatic logic [15:0] sat16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
   function automatic int lanes_at(input logic [2:0] level);
     return (level == 3'd0) ? LANES : 2;
   endfunction
@@ -181,18 +191,19 @@ module tru_solver
     end
   end
 
-  // Item pipeline, meta[d] read its first banks d cycles ago
+  // Item pipeline, meta[d] read its first banks d cycles ago. Only the
+  // valid bits are reset, because every other field is read under them
+  // and a reset of all 272 bits made the reset net the longest path.
   item_t meta [1:DEPTH];
 
   always_ff @(posedge clk) begin
+    meta[1] <= phase ? '0 : slot;
+    for (int d = 2; d <= DEPTH; d++) begin
+      meta[d] <= meta[d-1];
+    end
     if (rst) begin
       for (int d = 1; d <= DEPTH; d++) begin
-        meta[d] <= '0;
-      end
-    end else begin
-      meta[1] <= phase ? '0 : slot;
-      for (int d = 2; d <= DEPTH; d++) begin
-        meta[d] <= meta[d-1];
+        meta[d].valid <= 1'b0;
       end
     end
   end
@@ -421,8 +432,11 @@ module tru_solver
     end
   end
 
+  // The field shift is a variable, not a call in the select, because the
+  // simulator's coverage build otherwise reads the index before the call.
   always_ff @(posedge read_cycle_clk) begin
     automatic int first_b = first_row(meta[4].level, meta[4].group);
+    automatic int shift_b = field_shift(meta[4].level);
     for (int i = 0; i < LANES; i++) begin
       if (meta[4].level == 3'd0) begin
         b_word[i] <= rhs_rd_data[128*((first_b + i) & 7) +: 128];
@@ -431,7 +445,7 @@ module tru_solver
       end else if (meta[4].level == 3'd1) begin
         b_word[i] <= coarse_rdata[4 + (i & 1)];
       end else begin
-        b_word[i] <= coarse_rdata[(first_b + i + field_shift(meta[4].level)) & 3];
+        b_word[i] <= coarse_rdata[(first_b + i + shift_b) & 3];
       end
     end
     for (int k = 0; k < ROWS_A; k++) begin
@@ -451,11 +465,13 @@ module tru_solver
   logic [15:0]          mean;
   logic [LANES-1:0]     lane_enable;
   logic [LANES*128-1:0] lane_result;
-  item_t                lane_item;
-  int                   lane_first;
+  item_t                control_item;
+  int                   control_first;
 
-  assign lane_item  = meta[6];
-  assign lane_first = first_row(lane_item.level, lane_item.group);
+  // Lane controls are decoded from meta[5] and held in registers of each
+  // lane, so that stage 1 starts from flops and not from the shared item.
+  assign control_item  = meta[5];
+  assign control_first = first_row(control_item.level, control_item.group);
 
   // Each lane's clock runs only while one of its three stages holds an item
   always_comb begin
@@ -475,16 +491,56 @@ module tru_solver
       localparam int PARENT    = i / 2 + 1;
       localparam int NEIGHBOUR = (i % 2 == 1) ? PARENT + 1 : PARENT - 1;
 
-      logic gated_clk;
-      logic top_edge;
-      logic bottom_edge;
-      logic last_word;
-      logic coarse_last;
+      logic         gated_clk;
+      logic [1:0]   kind;
+      logic         colour;
+      logic         zero_start;
+      logic         bottom_level;
+      logic         top_edge;
+      logic         bottom_edge;
+      logic         first_word;
+      logic         last_word;
+      logic [7:0]   coarse_half;
+      logic [7:0]   pixel_correct;
+      logic [7:0]   pixel_residual;
+      logic         coarse_first;
+      logic         coarse_last;
+      logic         own_from_rhs;
+      logic         neighbour_valid;
+      logic [127:0] bottom_rhs;
 
-      assign top_edge    = (lane_first + i == 0);
-      assign bottom_edge = (lane_first + i == rows_at(lane_item.level) - 1);
-      assign last_word   = (int'(lane_item.word) == words_at(lane_item.level) - 1);
-      assign coarse_last = (int'(lane_item.word) >> 1) == words_at(lane_item.level) / 2 - 1;
+      always_ff @(posedge write_cycle_clk) begin
+        automatic logic top    = (control_first + i == 0);
+        automatic logic bottom = (control_first + i == rows_at(control_item.level) - 1);
+        kind            <= control_item.kind;
+        colour          <= control_item.colour;
+        zero_start      <= control_item.zero_start;
+        bottom_level    <= (control_item.level == 3'd4);
+        top_edge        <= top;
+        bottom_edge     <= bottom;
+        first_word      <= (control_item.word == 4'd0);
+        last_word       <= (int'(control_item.word) == words_at(control_item.level) - 1);
+        coarse_half     <= {8{control_item.word[0]}};
+        pixel_correct   <= {8{control_item.kind == PASS_CORRECT}};
+        pixel_residual  <= {8{control_item.kind == PASS_RESIDUAL}};
+        coarse_first    <= (control_item.word[3:1] == 3'd0);
+        coarse_last     <= (int'(control_item.word) >> 1) == words_at(control_item.level) / 2 - 1;
+        own_from_rhs    <= (control_item.level != 3'd0);
+        neighbour_valid <= (i % 2 == 1) ? !bottom : !top;
+      end
+
+      // Level 4 relaxes with sat16(f_4 - mean4). It is formed in the free
+      // cycle between the capture of b_word and lane stage 1, and only
+      // lanes 0 and 1 work on level 4.
+      if (i < 2) begin : g_bottom_rhs
+        always_ff @(posedge write_cycle_clk) begin
+          for (int p = 0; p < 8; p++) begin
+            bottom_rhs[16*p +: 16] <= sat16(18'(signed'(b_word[i][16*p +: 16])) - 18'(signed'(mean)));
+          end
+        end
+      end else begin : g_no_bottom_rhs
+        assign bottom_rhs = b_word[i];
+      end
 
       tru_clock_gate u_clock_gate (
         .clk         (clk),
@@ -495,33 +551,35 @@ module tru_solver
 
       tru_lane u_lane (
         .clk             (gated_clk),
-        .kind            (lane_item.kind),
-        .colour          (lane_item.colour),
-        .zero_start      (lane_item.zero_start),
-        .bottom_level    (lane_item.level == 3'd4),
+        .kind            (kind),
+        .pixel_correct   (pixel_correct),
+        .pixel_residual  (pixel_residual),
+        .colour          (colour),
+        .zero_start      (zero_start),
+        .bottom_level    (bottom_level),
         .row_odd         (1'(i % 2)),
         .top_edge        (top_edge),
         .bottom_edge     (bottom_edge),
-        .first_word      (lane_item.word == 4'd0),
+        .first_word      (first_word),
         .last_word       (last_word),
-        .coarse_half     (lane_item.word[0]),
-        .coarse_first    (lane_item.word[3:1] == 3'd0),
+        .coarse_half     (coarse_half),
+        .coarse_first    (coarse_first),
         .coarse_last     (coarse_last),
-        .own_from_rhs    (lane_item.level != 3'd0),
-        .mean            (mean),
+        .own_from_rhs    (own_from_rhs),
         .up_word         (a_cur[i]),
         .center_word     (a_cur[i+1]),
         .down_word       (a_cur[i+2]),
         .center_prev     (a_prev[i+1]),
         .center_next     (a_next[i+1][15:0]),
         .rhs_word        (b_word[i]),
+        .bottom_rhs_word (bottom_rhs),
         .parent_word     (e_cur[PARENT]),
         .parent_prev     (e_prev[PARENT]),
         .parent_next     (e_next[PARENT][15:0]),
         .neighbour_word  (e_cur[NEIGHBOUR]),
         .neighbour_prev  (e_prev[NEIGHBOUR]),
         .neighbour_next  (e_next[NEIGHBOUR][15:0]),
-        .neighbour_valid ((i % 2 == 1) ? !bottom_edge : !top_edge),
+        .neighbour_valid (neighbour_valid),
         .result          (lane_result[128*i +: 128])
       );
 

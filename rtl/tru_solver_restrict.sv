@@ -208,8 +208,7 @@ module tru_solver_restrict #(
   // ====================================================================
 
   logic               part_valid;
-  logic signed [16:0] part_low;
-  logic signed [16:0] part_high;
+  logic signed [17:0] part_sum;
   logic signed [21:0] total;
 
   always_ff @(posedge clk) begin
@@ -221,15 +220,15 @@ module tru_solver_restrict #(
   end
 
   always_ff @(posedge clk) begin
-    part_low  <= 17'(signed'(half_value[0][15:0])) + 17'(signed'(half_value[0][31:16]));
-    part_high <= 17'(signed'(half_value[0][47:32])) + 17'(signed'(half_value[0][63:48]));
+    part_sum <= 18'(signed'(half_value[0][15:0])) + 18'(signed'(half_value[0][31:16]))
+              + 18'(signed'(half_value[0][47:32])) + 18'(signed'(half_value[0][63:48]));
   end
 
   always_ff @(posedge clk) begin
     if (mean_clear) begin
       total <= '0;
     end else if (part_valid) begin
-      total <= total + 22'(part_low) + 22'(part_high);
+      total <= total + 22'(part_sum);
     end
   end
 
