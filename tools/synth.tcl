@@ -21,6 +21,10 @@ read_liberty {*}$::env(LIB_FILES)
 set_dont_use {DFFHQx4_ASAP7_75t_*}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*}
 
+# Registers and clock gates otherwise come out in RVT, which leaks least.
+# LVT is the main Vt, so the RVT sequential cells are barred.
+set_dont_use {DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R}
+
 # ---------------------------------------------------------------- design
 read_rtl -top $top {*}$::env(RTL_FILES)
 
