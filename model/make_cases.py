@@ -269,6 +269,14 @@ def case_boxes(rng):
     for box, ring, tilt, features in boxes:
         config = Config(box=make_box(**box), solve=make_solve(1), attr=make_attr(ring, 24))
         segments.append((surface_tile(rng, tilt, features), 0, config))
+
+    # Noise-free bump centred between columns 62 and 63, so that the peak
+    # lies in the last pixel pair of a half word, one count above its
+    # neighbour. A V-cycle field of 0 runs one V-cycle.
+    config = Config(box=make_box(48, 48, 79, 79), solve=make_solve(0, 1, 1, 8),
+                    attr=make_attr(3, 24))
+    slope_x, slope_y = surface_slopes((1.0, -2.0), [(740.0, 64.0, 62.5, 5.0)])
+    segments.append((tile_stream(detector_beats(slope_x, slope_y, config)), 0, config))
     return segments
 
 

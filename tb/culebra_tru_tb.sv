@@ -19,6 +19,11 @@ module culebra_tru_tb;
   localparam int  CONFIG_COUNT   = 9;
   localparam real PCLK_PERIOD_NS = 10.0;
 
+  // A solve adds a few cycles of start and end to its V-cycles. The margin
+  // is kept small so that a pass which waits for a drain it could skip is
+  // seen in SOLVE_TIME.
+  localparam int  SOLVE_TIME_SPREAD = 16;
+
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_BUILD      = 12'h004;
   localparam logic [11:0] ADDR_CONFIG     = 12'h010;
@@ -259,6 +264,11 @@ module culebra_tru_tb;
     int count;
     count = int'(config_value(set, 7) & 32'hF);
     return (count == 0) ? 1 : count;
+  endfunction
+
+  // One V-cycle at the reset pass counts, from the solver's cycle budget
+  function automatic int vcycle_budget();
+    return (lanes == 2) ? 22441 : 14249;
   endfunction
 
   // ====================================================================
@@ -838,6 +848,7 @@ module culebra_tru_tb;
     logic [31:0] status;
     logic [31:0] solve_time;
     logic [31:0] expected;
+    int          budget;
 
     expected = {21'b0, last_record[55], last_record[57], last_record[56], 8'(records_since_reset)};
     apb_read(ADDR_STATUS, status);
@@ -849,6 +860,12 @@ module culebra_tru_tb;
     if (tile >= 0 && solve_time[31:24] == 8'h0) begin
       solve_time_sum += longint'(solve_time) / longint'(config_vcycles(tile_config[tile]));
       solve_time_count++;
+    end
+    if (tile >= 0 && config_value(tile_config[tile], 7) == config_reset(7)) begin
+      budget = config_vcycles(tile_config[tile]) * vcycle_budget();
+      if (solve_time < budget - SOLVE_TIME_SPREAD || solve_time > budget + SOLVE_TIME_SPREAD)
+        report($sformatf("SOLVE_TIME reads %0d at the reset SOLVE value, expected %0d within %0d",
+                         solve_time, budget, SOLVE_TIME_SPREAD));
     end
     status_reads++;
   endtask
