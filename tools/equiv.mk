@@ -1,0 +1,64 @@
+# ======================================================================
+# equiv.mk
+# Equivalence of the synthesized netlist with the RTL
+# ======================================================================
+
+.PHONY: equiv equiv_bad
+
+EQUIV_CHECK := eqcheck
+EQUIV_REF   := gatesyn ref
+EQUIV_JOB   := tools/equiv.yaml
+EQUIV_BAD   := tests/cases/equiv_bad_gate.sed
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBS := $(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))
+EQUIV_LOG   = $(abspath $(LOG_DIR))
+
+# The build folder is resolved once the netlist exists.
+EQUIV_DIR     = $(realpath $(BUILD_DIR))/equiv
+EQUIV_BAD_DIR = $(realpath $(BUILD_DIR))/equiv_bad
+
+# ---------------------------------------------------------------- inputs
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved build folder and reads from in/.
+# equiv_inputs DIR: reference, netlist and synthesis stages in DIR/in
+define equiv_inputs
+	@mkdir -p $(1)/in $(LOG_DIR)
+	rm -rf $(1)/in/stages
+	$(EQUIV_REF) --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --threads $(THREADS) \
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) \
+	  > $(LOG_DIR)/equiv_ref.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_ref.log; exit 1; }
+	cp $(BUILD_DIR)/1_synth.v $(1)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+endef
+
+# equiv_job DIR NETLIST: job file for one netlist in DIR/in
+define equiv_job
+	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(EQUIV_LIBS)|" \
+	  -e 's|@NETLIST@|$(2)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(1)/job.yaml
+endef
+
+# ---------------------------------------------------------------- proof
+# Only exit 0 is a proof. Exit 2 (no answer) fails as well.
+equiv: $(BUILD_DIR)/1_synth.v
+	$(call equiv_inputs,$(EQUIV_DIR))
+	$(call equiv_job,$(EQUIV_DIR),netlist.v)
+	cd $(EQUIV_DIR) && $(EQUIV_CHECK) --config job.yaml > $(EQUIV_LOG)/equiv.log 2>&1; \
+	  status=$$?; grep -E 'Verdict' $(EQUIV_LOG)/equiv.log | tail -1; \
+	  echo "equivalence exit $$status"; exit $$status
+
+# ---------------------------------------------------------------- bad input
+# One XOR gate of the netlist becomes an XNOR. The target succeeds only if
+# the check reports a difference (exit 1).
+equiv_bad: $(BUILD_DIR)/1_synth.v
+	$(call equiv_inputs,$(EQUIV_BAD_DIR))
+	sed -f $(EQUIV_BAD) $(EQUIV_BAD_DIR)/in/netlist.v > $(EQUIV_BAD_DIR)/in/netlist_bad.v
+	@if cmp -s $(EQUIV_BAD_DIR)/in/netlist.v $(EQUIV_BAD_DIR)/in/netlist_bad.v; then \
+	  echo "the bad-gate edit changed nothing"; exit 1; fi
+	$(call equiv_job,$(EQUIV_BAD_DIR),netlist_bad.v)
+	cd $(EQUIV_BAD_DIR) && $(EQUIV_CHECK) --config job.yaml > $(EQUIV_LOG)/equiv_bad.log 2>&1; \
+	  status=$$?; grep -E 'Verdict' $(EQUIV_LOG)/equiv_bad.log | tail -1; \
+	  if [ $$status -eq 1 ]; then echo "bad netlist rejected as expected"; \
+	  else echo "bad netlist gave exit $$status, not 1"; exit 1; fi
