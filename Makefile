@@ -139,3 +139,5 @@ check_tracks_bad: $(BUILD_DIR)/4_pdn.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include tools/equiv.mk
