@@ -882,15 +882,15 @@ The following table gives the outline of the current netlist (LANES = 4).
 =========================  ============  ==========================================
 quantity                   value         derivation
 =========================  ============  ==========================================
-synthesized cells          112,547       scan flops not yet swapped in
-standard-cell area         16,277 um2    LEF sizes of the synthesized cells
-core area                  98,045 um2    (16,277 + 42,496) / 0.60
-core                       342.900 x     width rounded to sites, height to rows
-                           285.930 um
-die                        347.220 x     core plus 2.16 um each side
-                           290.250 um
-macro channel              11.51 um      (342.900 - 15 x 16.720) / 8, at least 7 um
-street                     117.9 um      core height less the two macro rows
+synthesized cells          111,297       scan flops not yet swapped in
+standard-cell area         16,219 um2    LEF sizes of the synthesized cells
+core area                  97,891 um2    (16,219 + 42,496) / 0.60
+core                       342.684 x     width rounded to sites, height to rows
+                           285.660 um
+die                        347.004 x     core plus 2.16 um each side
+                           289.980 um
+macro channel              11.49 um      (342.684 - 15 x 16.720) / 8, at least 7 um
+street                     117.6 um      core height less the two macro rows
 =========================  ============  ==========================================
 
 The script stops if the channel comes out under 7 um. At LANES = 2 the
@@ -974,11 +974,11 @@ estimates.
 ======================  ===========  ========================================
 quantity                value        note
 ======================  ===========  ========================================
-placed cells            140,557      taps, port buffers and repair included
-cell area               19,638 um2   scan flops included
-utilization             63.4%        cells, taps and macros over the core
-setup WNS (clk)         -124 ps      u_lane stage1_second to stage2_total
-setup TNS               -63.7 ns
+placed cells            136,507      taps, port buffers and repair included
+cell area               19,325 um2   scan flops included
+utilization             63.2%        cells, taps and macros over the core
+setup WNS (clk)         -13.2 ps     u_restrict part_sum, run placed-timing
+setup TNS               -0.050 ns
 ======================  ===========  ========================================
 
 11.6 Floorplan check
