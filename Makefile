@@ -99,6 +99,7 @@ $(eval $(call stage,taps,3_taps.odb,flow/taps.tcl,$(BUILD_DIR)/2_floorplan.odb))
 $(eval $(call stage,pdn,4_pdn.odb,flow/pdn.tcl,$(BUILD_DIR)/3_taps.odb scripts/check_reserved_tracks.tcl $(BUILD_DIR)/rules/reserved_tracks.tcl))
 $(eval $(call stage,scan,5_scan.odb,flow/scan_swap.tcl,$(BUILD_DIR)/4_pdn.odb))
 $(eval $(call stage,place,6_place.odb,flow/place.tcl,$(BUILD_DIR)/5_scan.odb $(SDC_FILES) $(RULES)))
+$(eval $(call stage,stitch,7_stitch.odb,flow/scan_stitch.tcl,$(BUILD_DIR)/6_place.odb $(SDC_FILES) constraints/$(DESIGN).scan.sdc $(RULES)))
 $(eval $(call stage,def,placed.def,flow/write_def.tcl,$(BUILD_DIR)/6_place.odb))
 
 # ---------------------------------------------------------------- picture
@@ -136,6 +137,43 @@ check_tracks_bad: $(BUILD_DIR)/4_pdn.odb
 	    $(LAYOUT) -log $(LOG_DIR)/check_tracks_bad.log scripts/check_reserved_tracks.tcl > /dev/null 2>&1; then \
 	  echo "check_reserved_tracks passed a bad grid"; exit 1; \
 	else grep -E '^FAIL|reserved' $(LOG_DIR)/check_tracks_bad.log | head -5; fi
+
+# ---------------------------------------------------------------- scan shift
+include tools/scan.mk
+
+.PHONY: stitch scan_shift scan_shift_bad
+
+SCAN_DIR := $(BUILD_DIR)/scan
+
+$(BUILD_DIR)/7_stitch.v: $(BUILD_DIR)/7_stitch.odb scripts/scan_netlist.tcl
+	@mkdir -p $(LOG_DIR)
+	SCAN_NETLIST=$@ $(LAYOUT) -log $(LOG_DIR)/scan_netlist.log scripts/scan_netlist.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/scan_netlist.log; exit 1; }
+
+# The simulation holds only the flops, the lockup latch, the clock gates
+# and the buffers and inverters of the shift path, cut from the netlist.
+scan_shift: $(BUILD_DIR)/7_stitch.v scripts/scan_cut.tcl
+	@mkdir -p $(SCAN_DIR)
+	tclsh scripts/scan_cut.tcl $< $(BUILD_DIR)/scan_chains.txt $(SCAN_DIR)/chains.v \
+	  $(SCAN_DIR)/lengths.hex > $(LOG_DIR)/scan_cut.log
+	@$(call shift_simulation,$(SCAN_DIR)/chains.v,$(SCAN_DIR)/lengths.hex,$(LOG_DIR)/scan_shift.log) \
+	  || { grep -E 'errors|FAIL|rror' $(LOG_DIR)/scan_shift.log | grep -v ' 0 errors' | head -20; exit 1; }
+	@grep -E 'PASS' $(LOG_DIR)/scan_shift.log
+
+# Shows the shift simulation failing on chain 7 with one SI tied back to
+# its own flop; the target succeeds only if exactly that chain fails.
+scan_shift_bad: $(BUILD_DIR)/7_stitch.odb scripts/scan_cut.tcl
+	@mkdir -p $(SCAN_DIR) $(LOG_DIR)
+	SCAN_CASE=tests/cases/scan_broken_chain.tcl SCAN_NETLIST=$(SCAN_DIR)/broken.v \
+	  $(LAYOUT) -log $(LOG_DIR)/scan_netlist_bad.log scripts/scan_netlist.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/scan_netlist_bad.log; exit 1; }
+	tclsh scripts/scan_cut.tcl $(SCAN_DIR)/broken.v $(BUILD_DIR)/scan_chains.txt \
+	  $(SCAN_DIR)/broken_chains.v $(SCAN_DIR)/lengths.hex > $(LOG_DIR)/scan_cut_bad.log
+	@if $(call shift_simulation,$(SCAN_DIR)/broken_chains.v,$(SCAN_DIR)/lengths.hex,$(LOG_DIR)/scan_shift_bad.log); then \
+	  echo "scan shift passed a broken chain"; exit 1; \
+	elif grep -q 'FAIL: 1 of' $(LOG_DIR)/scan_shift_bad.log && grep -qE '^chain  7 .* [1-9][0-9]* errors' $(LOG_DIR)/scan_shift_bad.log; then \
+	  grep -E '^chain  7 |FAIL' $(LOG_DIR)/scan_shift_bad.log; \
+	else echo "scan shift failed, but not on chain 7 alone"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1141,7 +1141,109 @@ kit, because no scan flop has an asynchronous reset. They stay out of the
 chains, and their outputs are held by the resets in test.
 
 The flop swap runs after the floorplan and ties SE to scan_en and SI to the
-flop's own output, so that no new path starts at SI before stitching. The
-chains are stitched by location after global placement. The stitching and the
-shift simulation through every chain are not built yet, so scan_out is tied to
-0 and the sign-off configuration lists the scan ports as inserted.
+flop's own output, so that no new path starts at SI before stitching. The RTL
+ties scan_out to 0, and the stitching replaces that tie in the layout, which
+is why the sign-off configuration lists the scan ports as inserted.
+
+14.1 Stitching
+--------------
+
+flow/scan_stitch.tcl stitches the placed design (6_place.odb) into
+7_stitch.odb. Each flop is given the clock port that its CLK net reaches
+through the clock gates. The clk flops are split into 24 regions by repeated
+cuts across the longer side of each region, one region for each chain, and the
+region of chain 13 is cut toward the pclk flops. Each region is ordered along a
+serpentine over horizontal stripes, up its west half and down its east half, so
+that both ends of the chain lie on its south side. Chains are numbered west to
+east in the order of the scan_in pins.
+
+SDFHx1 has only a QN output, so every flop inverts the shifted bit. A chain of
+odd length returns its input pattern inverted at scan_out, and a chain of even
+length returns it unchanged.
+
+Each scan_in port drives the first SI of its chain through a buffer placed at
+the pin (scan_in_buffer_N). The last QN of each chain drives the scan_out port
+buffer in place of the tie cell. A synchronizer first stage is placed directly
+ahead of its own second stage, so that its output reaches no other stage and
+no chain ends on it. Placement repair is run again for the new nets, and the
+new cells are legalized with the padding of section 13.1. The chain list,
+with the chain, position, instance, clock and cell of every element, is
+written to build/culebra_tru/scan_chains.txt.
+
+14.2 Chains as built
+--------------------
+
+The following table gives the chains of the current netlist.
+
+=========================  ==================================================
+quantity                   value
+=========================  ==================================================
+scan flops                 26,489 (25,914 on clk, 575 on pclk)
+chains                     24
+chain length               1,104 flops in 17 chains, 1,103 in chains 0, 1, 3,
+                           5, 6, 9 and 10
+clock domains              clk only, except chain 13
+chain 13                   529 clk flops, the lockup latch, then the 575 pclk
+                           flops
+lockup latch               scan_lockup_13 (DLLx1), clocked by the CLK net of
+                           the last clk flop, transparent while it is low
+flop to flop wire          43.9 mm in total, 1.4 to 3.0 mm a chain, 1.66 um
+                           mean and 61.5 um longest step (placement centres,
+                           Manhattan)
+scan_en tree               1,382 SE nets, at most 32 SE pins a net
+repair after stitching     75 buffers on 53 nets, 15 cells resized
+setup WNS at stitching     -25 ps (-13 ps after placement), from the SI load
+                           on each QN, with ideal clocks
+=========================  ==================================================
+
+The following table lists the flops that are left out of the chains.
+
+=========================================  ===============  ==================
+instance                                   cell             reason
+=========================================  ===============  ==================
+u_rst_sync.stage_1, stage_2                DFFASRHQNx1      asynchronous clear
+u_clk_reset_sync.stage_1, stage_2          DFFASRHQNx1      asynchronous clear
+u_presetn_sync.stage_1, stage_2            DFFASRHQNx1      asynchronous clear
+=========================================  ===============  ==================
+
+The path from the lockup latch to the first pclk flop exists only in shift,
+where both clocks come from the tester clock. constraints/culebra_tru.scan.sdc
+bounds it to the 10 ns shift period in the other modes, because clk and pclk
+have no common period there. It must be read after the functional constraints
+by every layout stage from the stitching on and by the functional sign-off
+mode. Without it that path reads -148 ps of setup slack.
+
+14.3 Shift simulation
+---------------------
+
+``make scan_shift`` writes the stitched netlist (build/culebra_tru/7_stitch.v)
+and simulates the shift in four states at 100 MHz, with clk and pclk driven by
+one clock and scan_en and scan_mode held at 1. scripts/scan_cut.tcl reduces the
+netlist to the cells that shift depends on: every scan flop, the lockup latch,
+the clock gates, and the buffers and inverters that lead from scan_in,
+scan_en, clk and pclk to them and from the chains to scan_out. D pins and
+clock-gate enables are left open. The cells are simulated with the models in
+tests/scan/cells.v, written from the kit's Liberty functions, because the kit's
+Verilog models cover the RVT cells alone. Flop and latch outputs change 20 ps
+after their clock, so that zero-delay clock gates cannot race the data.
+
+tests/scan/scan_shift_tb.sv shifts a random pattern into all 24 chains for the
+longest chain plus 512 cycles. From the cycle equal to its length on, every
+bit at scan_out must equal the bit sent that many cycles earlier, inverted for
+a chain of odd length, and an unknown value fails. The run reports the errors
+of each chain and fails on any.
+
+The following table gives the result on the current netlist.
+
+===================  ====================================================
+target               result
+===================  ====================================================
+scan_shift           PASS, 24 chains, 512 or 513 bits checked a chain
+scan_shift_bad       chain 7 fails (512 of 512 bits), the other 23 pass
+===================  ====================================================
+
+``make scan_shift_bad`` ties the SI of the flop at position 500 of chain 7 back
+to its own QN (tests/cases/scan_broken_chain.tcl) and passes only if the
+simulation fails on that chain alone. The simulation checks shift only. It
+does not check capture, timing or the clock tree, which the sign-off shift
+mode times.
