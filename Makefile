@@ -175,6 +175,53 @@ scan_shift_bad: $(BUILD_DIR)/7_stitch.odb scripts/scan_cut.tcl
 	  grep -E '^chain  7 |FAIL' $(LOG_DIR)/scan_shift_bad.log; \
 	else echo "scan shift failed, but not on chain 7 alone"; exit 1; fi
 
+# ---------------------------------------------------------------- clock tree and routing
+.PHONY: cts groute route final gds routed_picture views
+
+ROUTE_FLOW := flow/corners.tcl flow/clock_figures.tcl flow/stage_report.tcl
+STAGE_SDC  := $(SDC_FILES) constraints/$(DESIGN).scan.sdc
+
+$(eval $(call stage,cts,8_cts.odb,flow/cts.tcl,$(BUILD_DIR)/7_stitch.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
+$(eval $(call stage,groute,9_groute.odb,flow/grt.tcl,$(BUILD_DIR)/8_cts.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
+$(eval $(call stage,route,10_route.odb,flow/drt.tcl,$(BUILD_DIR)/9_groute.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
+$(eval $(call stage,final,11_final.odb,flow/final.tcl,$(BUILD_DIR)/10_route.odb flow/corners.tcl))
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/11_final.odb ;
+
+views: final gds routed_picture
+
+# ---------------------------------------------------------------- GDS
+# The fakeram macros have no layout in the kit and stay empty cells.
+KIT_GDS    := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/gds.sig: $(BUILD_DIR)/final.def flow/gds_merge.py FORCE
+	$(call signature,$(BUILD_DIR)/final.def flow/gds_merge.py $(KIT_GDS),)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sig
+	@mkdir -p $(LOG_DIR)
+	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd out_file=$@ \
+	  -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd "gds_files=$(KIT_GDS)" -rd allow_empty=fakeram \
+	  -r flow/gds_merge.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@grep gds_merge $(LOG_DIR)/gds.log
+
+# ---------------------------------------------------------------- routed picture
+routed_picture: doc/images/routed.png
+
+$(BUILD_DIR)/routed_picture.sig: $(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl FORCE
+	$(call signature,$(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl,)
+
+doc/images/routed.png: $(BUILD_DIR)/routed_picture.sig
+	@mkdir -p $(@D) $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$(BUILD_DIR)/routed_full.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/routed_picture.log; exit 1; }
+	convert $(BUILD_DIR)/routed_full.png -resize 800x -colors 64 $@
+
 clean:
 	rm -rf $(BUILD_DIR)
 
