@@ -14,7 +14,7 @@ gds   = "build/culebra_tru/final.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/culebra_tru.func.sdc"]
+sdc  = ["constraints/culebra_tru.func.sdc", "constraints/culebra_tru.scan.sdc"]
 
 [[mode]]
 name = "shift"
