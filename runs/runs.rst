@@ -20,4 +20,5 @@ first-synthesis    6ad5067  synthesis  -108 (estimate)  --      --       --     
 lanes-2-synthesis  6ad5067  synthesis  --               --      --       --        --       12,842         95,129
 first-placement    3be1779  placement  -123.9           -63.7   not run  not run   not run  19,638         140,557
 placed-timing      71a1fb1  placement  -13.2            -0.050  not run  not run   not run  19,325         136,507
+first-route        f937d2a  drt        +7.9             0       +6.5 FF  0         2,766    not read       140,915
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
