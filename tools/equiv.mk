@@ -24,12 +24,16 @@ EQUIV_BAD_DIR = $(realpath $(BUILD_DIR))/equiv_bad
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved build folder and reads from in/.
 # equiv_inputs DIR: reference, netlist and synthesis stages in DIR/in
+# The job reads an x of the reference as a don't-care, so a finding that
+# brings in more x (undriven nets, z, latches, case pragmas) stops the run.
 define equiv_inputs
 	@mkdir -p $(1)/in $(LOG_DIR)
 	rm -rf $(1)/in/stages
 	$(EQUIV_REF) --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --threads $(THREADS) \
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) \
 	  > $(LOG_DIR)/equiv_ref.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_ref.log; exit 1; }
+	@if grep -E '^(undriven|z|latch|full_case|parallel_case) ' $(1)/in/ref.findings; then \
+	  echo "the reference holds x that the don't-care setting would hide"; exit 1; fi
 	cp $(BUILD_DIR)/1_synth.v $(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 endef
@@ -50,8 +54,8 @@ equiv: $(BUILD_DIR)/1_synth.v
 	  echo "equivalence exit $$status"; exit $$status
 
 # ---------------------------------------------------------------- bad input
-# One XOR gate of the netlist becomes an XNOR. The target succeeds only if
-# the check reports a difference (exit 1).
+# The inverter before apb_prdata[0] becomes a buffer. The target succeeds
+# only if the check reports a difference (exit 1).
 equiv_bad: $(BUILD_DIR)/1_synth.v
 	$(call equiv_inputs,$(EQUIV_BAD_DIR))
 	sed -f $(EQUIV_BAD) $(EQUIV_BAD_DIR)/in/netlist.v > $(EQUIV_BAD_DIR)/in/netlist_bad.v
