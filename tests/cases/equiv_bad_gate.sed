@@ -1,5 +1,9 @@
 # ======================================================================
 # equiv_bad_gate.sed
-# Turns the first RVT XOR2x2 into an XNOR2x2
+# Turns the apb_prdata[0] output inverter into a buffer
 # ======================================================================
-0,/^ *XOR2x2_ASAP7_75t_R /s//  XNOR2x2_ASAP7_75t_R /
+
+/^ *INVx[0-9]*_ASAP7_75t_[A-Z]* [^ ]* ($/{
+N
+s/^\( *\)INVx[0-9]*\(_ASAP7_75t_[A-Z]* [^ ]* (\n *\.Y(apb_prdata\[0\]),\)/\1BUFx2\2/
+}
