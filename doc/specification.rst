@@ -1038,15 +1038,32 @@ strap of its net, 0.3 um or more from the end of the rail. Each layer pair has
 one cut with metal sized to the layer's minimum area. The lower part (M2 to M5)
 stands on the M5 track nearest the strap centre, and the upper part (M6 to M9)
 on the strap centre, which is a free M7 track. The M6 pad sits on the free M6
-track nearest the rail, so an M5 jog of up to 32 nm joins the two parts. A rail
-whose nearest free track is too close to an M8 strap of the other net is
-jogged further on M5, to the first free track with 40 nm of spacing to that
-strap. Under an M8 strap of its own net the stack ends on M8. Stacks of one net
-that land on the same M6 track share their upper part.
+track nearest the rail, and an M5 jog joins the two parts. Under an M8 strap
+of its own net the stack ends on M8.
 
-The current floorplan has 37,056 stacks. All supply shapes of both nets are
-connected, and the reserved-track check finds no shape near a reserved track
-after the grid is built.
+The upper part is moved along M5 to a further free track where its pads would
+break a rule of M8 or M9. Upper parts in one strap column are kept apart, and
+a stack that would land too near an upper part already in its column joins
+that one instead. The M5 pieces of one column are drawn as a single wire
+wherever they come near each other. The following table gives these rules.
+
+=====================  ==========  ==============================================
+rule                   value       reason
+=====================  ==========  ==============================================
+M8 pad to any strap    40 nm       unless wholly inside a strap of its own net,
+                                   since a pad on the strap edge leaves a minimum
+                                   step and a cut beside the strap's via array
+M9 pad                 inside      no minimum step at the strap ends
+upper parts in column  0.256 um    four M6 pitches, since one pitch breaks the V5
+                                   to V8 cut spacing and the M8 pad spacing
+M5 pieces joined       0.2 um      gap below which they form one wire, to avoid
+                                   end-of-line spacing and keep-out faults
+=====================  ==========  ==============================================
+
+The current floorplan has 36,698 stacks with 34,765 upper parts. All supply
+shapes of both nets are connected, the reserved-track check finds no shape
+near a reserved track after the grid is built, and the router reports no
+fault on either supply net.
 
 12.3 Static drop
 ----------------

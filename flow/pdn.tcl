@@ -128,12 +128,25 @@ proc macro_stripes {net_name} {
 # M6 tracks lie at 16 + 64 j nm, and every fifth one is reserved. A stack
 # crosses M6 on a free track, so its 32 nm pad keeps the minimum spacing
 # to a wire on the reserved one.
-set m6_offset  [expr {round(0.016 * $dbu)}]
-set m6_pitch   [expr {round(0.064 * $dbu)}]
-set m5_offset  [expr {round(0.012 * $dbu)}]
-set m5_pitch   [expr {round(0.048 * $dbu)}]
-set m8_pad_half [expr {round(0.020 * $dbu)}]
-set m8_space    [expr {round(0.040 * $dbu)}]
+set m6_offset     [expr {round(0.016 * $dbu)}]
+set m6_pitch      [expr {round(0.064 * $dbu)}]
+set m5_offset     [expr {round(0.012 * $dbu)}]
+set m5_pitch      [expr {round(0.048 * $dbu)}]
+set m5_half_width [expr {round(0.012 * $dbu)}]
+set m5_pad_half   [expr {round(0.042 * $dbu)}]
+set m8_pad_half_x [expr {round(0.095 * $dbu)}]
+set m8_pad_half_y [expr {round(0.020 * $dbu)}]
+set m8_space      [expr {round(0.040 * $dbu)}]
+set m9_pad_half_y [expr {round(0.095 * $dbu)}]
+
+# Upper parts in one column stand four M6 pitches apart or more, because
+# V7 (46 nm) and V8 (57 nm) cut spacing and the M8 pad spacing fail at one
+# pitch. A stack that would land nearer joins the upper part already there.
+set level_merge [expr {3 * $m6_pitch}]
+
+# M5 pieces in one column are drawn as one wire where they come within
+# 0.2 um, to avoid end-of-line spacing and keep-out faults between them.
+set m5_merge [expr {round(0.200 * $dbu)}]
 
 proc free_m6_track {y} {
   global m6_offset m6_pitch
@@ -141,19 +154,24 @@ proc free_m6_track {y} {
   return [expr {$index % 5 != 0}]
 }
 
-# Where the M8 pad at y meets a strap: 0 clear, 1 inside one of the own
-# net, -1 too near one of the other net
-proc m8_state {net_name y} {
-  global m8_straps m8_pad_half m8_space
+# Where the M8 pad at (x, y) meets a strap: 0 clear, 1 inside one of the
+# own net, -1 too near any other strap. A pad that only overlaps the edge
+# of an own strap counts as too near, since it makes a minimum step and
+# puts its cut beside the strap's via array.
+proc m8_state {net_name x y} {
+  global m8_straps m8_pad_half_x m8_pad_half_y m8_space
+  set pad_x1 [expr {$x - $m8_pad_half_x}]
+  set pad_x2 [expr {$x + $m8_pad_half_x}]
+  set pad_y1 [expr {$y - $m8_pad_half_y}]
+  set pad_y2 [expr {$y + $m8_pad_half_y}]
   set state 0
   dict for {name straps} $m8_straps {
     foreach strap $straps {
       lassign $strap x1 y1 x2 y2
-      if {$name eq $net_name} {
-        if {$y - $m8_pad_half >= $y1 && $y + $m8_pad_half <= $y2} {
-          set state 1
-        }
-      } elseif {$y + $m8_pad_half + $m8_space > $y1 && $y - $m8_pad_half - $m8_space < $y2} {
+      if {$name eq $net_name && $pad_x1 >= $x1 && $pad_x2 <= $x2 && $pad_y1 >= $y1 && $pad_y2 <= $y2} {
+        set state 1
+      } elseif {$pad_x2 + $m8_space > $x1 && $pad_x1 - $m8_space < $x2 &&
+                $pad_y2 + $m8_space > $y1 && $pad_y1 - $m8_space < $y2} {
         return -1
       }
     }
@@ -161,14 +179,16 @@ proc m8_state {net_name y} {
   return $state
 }
 
-# Nearest free M6 track to y whose M8 pad is clear of the other net
-proc stack_level {net_name y} {
+# Nearest free M6 track to y whose M8 pad is clear and whose M9 pad stays
+# inside the strap (low to high)
+proc stack_level {net_name centre y low high} {
   global m6_offset m6_pitch
   set base [expr {$m6_offset + round(double($y - $m6_offset) / $m6_pitch) * $m6_pitch}]
   for {set step 0} {$step < 64} {incr step} {
     foreach sign {1 -1} {
       set candidate [expr {$base + $sign * $step * $m6_pitch}]
-      if {[free_m6_track $candidate] && [m8_state $net_name $candidate] >= 0} {
+      if {$candidate >= $low && $candidate <= $high && [free_m6_track $candidate] &&
+          [m8_state $net_name $centre $candidate] >= 0} {
         return $candidate
       }
     }
@@ -178,12 +198,15 @@ proc stack_level {net_name y} {
 
 # ---------------------------------------------------------------- stacks
 set stacks 0
-set jogs 0
+set uppers 0
+set m5_wires 0
 set margin [expr {round(0.3 * $dbu)}]
 foreach net $nets {
   set net_name [$net getName]
   set swire [odb::dbSWire_create $net ROUTED]
-  set centres {}
+
+  # M9 strap centres and the level range their pads allow
+  set spans [dict create]
   foreach strap [net_shapes $net M9] {
     lassign $strap x1 y1 x2 y2
     set centre [expr {($x1 + $x2) / 2}]
@@ -191,9 +214,9 @@ foreach net $nets {
     if {$phase != 0} {
       error "M9 strap of $net_name at x = $centre is off the reserved-track windows"
     }
-    lappend centres $centre
+    dict set spans $centre [list [expr {$y1 + $m9_pad_half_y}] [expr {$y2 - $m9_pad_half_y}]]
   }
-  set centres [lsort -integer -unique $centres]
+  set centres [lsort -integer [dict keys $spans]]
 
   set targets {}
   foreach rail [net_shapes $net M2] {
@@ -204,6 +227,7 @@ foreach net $nets {
   }
 
   set levels [dict create]
+  set m5_pieces [dict create]
   foreach target $targets {
     lassign $target layer x1 y1 x2 y2
     set y [expr {($y1 + $y2) / 2}]
@@ -219,31 +243,57 @@ foreach net $nets {
         odb::dbSBox_create $swire $via_34 $x5 $y STRIPE
       }
       odb::dbSBox_create $swire $via_45 $x5 $y STRIPE
+      incr stacks
 
-      set level [stack_level $net_name $y]
-      if {$level != $y} {
-        set half_width [expr {round(0.012 * $dbu)}]
-        odb::dbSBox_create $swire [$tech findLayer M5] \
-          [expr {$x5 - $half_width}] [expr {min($y, $level) - $half_width}] \
-          [expr {$x5 + $half_width}] [expr {max($y, $level) + $half_width}] STRIPE
-        incr jogs
+      lassign [dict get $spans $centre] low high
+      set level [stack_level $net_name $centre $y $low $high]
+      set used [expr {[dict exists $levels $centre] ? [dict get $levels $centre] : {}}]
+      set nearest {}
+      foreach other $used {
+        set distance [expr {abs($other - $level)}]
+        if {$distance <= $level_merge && ($nearest eq {} || $distance < abs($nearest - $level))} {
+          set nearest $other
+        }
       }
-      if {[dict exists $levels "$centre,$level"]} {
-        incr stacks
+      if {$nearest ne {}} {
+        set level $nearest
+      }
+      dict lappend m5_pieces $x5 [list [expr {min($y, $level) - $m5_pad_half}] [expr {max($y, $level) + $m5_pad_half}]]
+      if {$nearest ne {}} {
         continue
       }
-      dict set levels "$centre,$level" 1
+
+      dict lappend levels $centre $level
       odb::dbSBox_create $swire $via_56 $x5 $level STRIPE
       odb::dbSBox_create $swire $via_67 $centre $level STRIPE
       odb::dbSBox_create $swire $via_78 $centre $level STRIPE
-      if {[m8_state $net_name $level] == 0} {
+      if {[m8_state $net_name $centre $level] == 0} {
         odb::dbSBox_create $swire $via_89 $centre $level STRIPE
       }
-      incr stacks
+      incr uppers
+    }
+  }
+
+  # M5 column wires
+  dict for {x5 pieces} $m5_pieces {
+    set merged {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece low high
+      if {[llength $merged] > 0 && $low - [lindex $merged end 1] < $m5_merge} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+      } else {
+        lappend merged [list $low $high]
+      }
+    }
+    foreach piece $merged {
+      lassign $piece low high
+      odb::dbSBox_create $swire [$tech findLayer M5] \
+        [expr {$x5 - $m5_half_width}] $low [expr {$x5 + $m5_half_width}] $high STRIPE
+      incr m5_wires
     }
   }
 }
-puts "pdn: $stacks stacks, $jogs of them with an M5 jog"
+puts "pdn: $stacks stacks, $uppers upper parts, $m5_wires M5 wires"
 
 # ---------------------------------------------------------------- checks
 check_power_grid -net $power_net
