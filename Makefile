@@ -138,6 +138,72 @@ check_tracks_bad: $(BUILD_DIR)/4_pdn.odb
 	  echo "check_reserved_tracks passed a bad grid"; exit 1; \
 	else grep -E '^FAIL|reserved' $(LOG_DIR)/check_tracks_bad.log | head -5; fi
 
+# ---------------------------------------------------------------- rule checks
+.PHONY: check_rules check_clock check_clock_bad check_padding_bad check_trunk_bad \
+        check_tracks_routed_bad
+
+# Another copy of the final database can be named on the command line, so
+# that the checks do not rebuild the layout.
+RULE_DB     := $(BUILD_DIR)/11_final.odb
+RULE_CHECKS := check_padding check_trunk_layers check_reserved_tracks
+
+# All three checks run, and the target fails after them if any failed.
+check_rules: $(RULE_DB) $(RULES)
+	@mkdir -p $(LOG_DIR)
+	@failed=""; for check in $(RULE_CHECKS); do \
+	  CHECK_DB=$(RULE_DB) CHECK_ROUTED=1 $(LAYOUT) -log $(LOG_DIR)/$$check.log scripts/$$check.tcl \
+	    > /dev/null 2>&1 || failed="$$failed $$check"; \
+	  grep -E '^(PASS|FAIL)' $(LOG_DIR)/$$check.log || echo "$$check: no result"; \
+	done; \
+	test -z "$$failed" || { echo "rule checks failed:$$failed"; exit 1; }
+
+check_clock: $(RULE_DB) $(SDC_FILES) constraints/$(DESIGN).scan.sdc flow/corners.tcl flow/clock_figures.tcl
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(RULE_DB) $(LAYOUT) -log $(LOG_DIR)/check_clock.log scripts/check_clock.tcl > /dev/null 2>&1 \
+	  || { grep -E '^(ss|ff|clk|FAIL)' $(LOG_DIR)/check_clock.log || tail -20 $(LOG_DIR)/check_clock.log; exit 1; }
+	@grep -E '^(ss|ff) +clk |^PASS' $(LOG_DIR)/check_clock.log
+
+# Shows the clock check failing on one clk flop reached 100 ps late.
+check_clock_bad: $(RULE_DB) $(SDC_FILES) constraints/$(DESIGN).scan.sdc flow/corners.tcl flow/clock_figures.tcl
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/clock_latency_bad.tcl CHECK_DB=$(RULE_DB) \
+	    $(LAYOUT) -log $(LOG_DIR)/check_clock_bad.log scripts/check_clock.tcl > /dev/null 2>&1; then \
+	  echo "check_clock passed a late clk"; exit 1; \
+	elif grep -q '^clk at ss: insertion' $(LOG_DIR)/check_clock_bad.log; then \
+	  grep -E '^(clk at|FAIL)' $(LOG_DIR)/check_clock_bad.log; \
+	else echo "check_clock failed, but not on the clk insertion at ss"; exit 1; fi
+
+# Shows the padding check failing on a flop placed against another flop.
+check_padding_bad: $(RULE_DB) $(RULES)
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/padding_bad.tcl CHECK_DB=$(RULE_DB) \
+	    $(LAYOUT) -log $(LOG_DIR)/check_padding_bad.log scripts/check_padding.tcl > /dev/null 2>&1; then \
+	  echo "check_padding passed a cell in a padding site"; exit 1; \
+	elif grep -q 'padding_bad_neighbour' $(LOG_DIR)/check_padding_bad.log; then \
+	  grep -E '^(padding|FAIL)' $(LOG_DIR)/check_padding_bad.log; \
+	else echo "check_padding failed, but not on the added cell"; exit 1; fi
+
+# Shows the trunk-layer check counting a 10 um M4 piece on the clk root net.
+check_trunk_bad: $(RULE_DB) $(RULES)
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/trunk_layer_bad.tcl CHECK_DB=$(RULE_DB) \
+	    $(LAYOUT) -log $(LOG_DIR)/check_trunk_bad.log scripts/check_trunk_layers.tcl > /dev/null 2>&1; then \
+	  echo "check_trunk_layers passed a trunk on M4"; exit 1; \
+	elif awk '$$1 == "clknet_0_clk" && $$2 >= 10 { found = 1 } END { exit !found }' $(LOG_DIR)/check_trunk_bad.log; then \
+	  grep -E '^(clknet_0_clk |FAIL)' $(LOG_DIR)/check_trunk_bad.log; \
+	else echo "check_trunk_layers failed, but did not count the M4 piece"; exit 1; fi
+
+# Shows the reserved-track check failing on a signal wire laid along a
+# reserved M7 track of the routed layout.
+check_tracks_routed_bad: $(RULE_DB) $(RULES)
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/reserved_track_wire_bad.tcl CHECK_DB=$(RULE_DB) CHECK_ROUTED=1 \
+	    $(LAYOUT) -log $(LOG_DIR)/check_tracks_routed_bad.log scripts/check_reserved_tracks.tcl > /dev/null 2>&1; then \
+	  echo "check_reserved_tracks passed a wire on a reserved track"; exit 1; \
+	elif grep -q 'reserved M7 track at 25.616 um: wire' $(LOG_DIR)/check_tracks_routed_bad.log; then \
+	  grep -E '^(reserved M7 track|FAIL)' $(LOG_DIR)/check_tracks_routed_bad.log; \
+	else echo "check_reserved_tracks failed, but not on the added wire"; exit 1; fi
+
 # ---------------------------------------------------------------- scan shift
 include tools/scan.mk
 

@@ -50,6 +50,119 @@ foreach bterm [$check_block getBTerms] {
   }
 }
 
+# ---------------------------------------------------------------- routed shapes
+# Signal and clock wires, their vias, fill and cell geometry, on the
+# reserved layers only. Before routing these are empty.
+set reserved_layers {}
+foreach track $reserved_tracks {
+  lappend reserved_layers [lindex $track 0]
+}
+
+set supply_count [llength $check_shapes]
+set via_boxes [dict create]
+set wire_shape    [odb::dbShape]
+set wire_iterator [odb::dbWireShapeItr]
+foreach net [$check_block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $wire_iterator begin $wire
+  while {[$wire_iterator next $wire_shape]} {
+    if {![$wire_shape isVia]} {
+      set layer [[$wire_shape getTechLayer] getName]
+      if {$layer in $reserved_layers} {
+        lappend check_shapes [list $layer [$wire_shape xMin] [$wire_shape yMin] \
+          [$wire_shape xMax] [$wire_shape yMax] "wire [$net getName]"]
+      }
+      continue
+    }
+    set via [$wire_shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$wire_shape getVia]
+    }
+    set via_name [$via getName]
+    if {![dict exists $via_boxes $via_name]} {
+      set boxes {}
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in $reserved_layers} {
+          lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      dict set via_boxes $via_name $boxes
+    }
+    lassign [$wire_shape getViaXY] via_x via_y
+    foreach box [dict get $via_boxes $via_name] {
+      lassign $box layer x1 y1 x2 y2
+      lappend check_shapes [list $layer [expr {$via_x + $x1}] [expr {$via_y + $y1}] \
+        [expr {$via_x + $x2}] [expr {$via_y + $y2}] "via $via_name of [$net getName]"]
+    }
+  }
+}
+
+set wire_count [expr {[llength $check_shapes] - $supply_count}]
+
+# A routed database must give wires, or the check read the wrong stage.
+if {[info exists ::env(CHECK_ROUTED)] && $wire_count == 0} {
+  puts "FAIL reserved tracks: no routed wire on [join $reserved_layers { or }]"
+  error "reserved-track check failed"
+}
+
+foreach fill [$check_block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  if {$layer in $reserved_layers} {
+    set rect [$fill getRect]
+    lappend check_shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] "fill"]
+  }
+}
+
+# Cell geometry on the reserved layers, by master, placed through each
+# instance transform
+set master_boxes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set boxes {}
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $reserved_layers} {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $reserved_layers} {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    if {[llength $boxes] > 0} {
+      dict set master_boxes [$master getName] $boxes
+    }
+  }
+}
+if {[dict size $master_boxes] > 0} {
+  foreach inst [$check_block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $master_boxes $master_name] || ![$inst isPlaced]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach box [dict get $master_boxes $master_name] {
+      lassign $box layer x1 y1 x2 y2
+      set rect [odb::Rect $x1 $y1 $x2 $y2]
+      $transform apply $rect
+      lappend check_shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+        "cell [$inst getName]"]
+    }
+  }
+}
+
+puts [format "supply and pin shapes %9d" $supply_count]
+puts [format "wire and via shapes  %9d" $wire_count]
+puts [format "fill and cell shapes %9d" [expr {[llength $check_shapes] - $supply_count - $wire_count}]]
+
 # ---------------------------------------------------------------- count
 set check_failures 0
 set check_listed 0
