@@ -1134,13 +1134,33 @@ nearer to such a wire than the minimum spacing (0.032 um, or 0.072 um for a
 shape wider than 0.032 um). The clock pins and the power grid are placed to
 this rule (sections 11.4 and 12.2).
 
-scripts/check_reserved_tracks.tcl counts the supply wires, vias and pins on
-M6 and M7 that break the rule, and fails on any. The power grid stage runs it
-on the grid, and ``make check_tracks_bad`` runs it with a VDD strap laid on
+scripts/check_reserved_tracks.tcl counts the wires, vias, pins and fill on M6
+and M7 that break the rule, and fails on any. The power grid stage runs it on
+the grid, and ``make check_tracks_bad`` runs it with a VDD strap laid on
 reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
-The check does not yet read signal wires, so the final layout's padding,
-trunk-layer and reserved-track checks, which must each read zero, are still to
-be run after routing.
+
+13.4 Checks of the final layout
+-------------------------------
+
+``make check_rules`` runs the three checks on the final database, and each
+must read zero. The following table gives the checks, their bad inputs and
+their figures on the routed design of commit 013f320.
+
+=================================  =====================================  ==========================
+check                              bad input (must fail)                  figure
+=================================  =====================================  ==========================
+scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,699 padded cells
+scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        24.5 um and 71 vias below
+                                                                          M6 on 23 of 203 nets
+scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 6,571,154 shapes
+=================================  =====================================  ==========================
+
+The trunk check takes every clock net that drives a buffer or inverter as a
+trunk, and counts wire below M6 except within 0.2 um of one of the net's pins,
+which is the via stack at the pin. Six of the failing nets also feed clock
+gates, so the rule file of section 13.2 does not take them as trunks and they
+get no layer limit. The other seventeen carry short drops to M4 and M5 in the
+middle of the route. The miss is open.
 
 14. Scan
 ========
