@@ -100,7 +100,7 @@ $(eval $(call stage,pdn,4_pdn.odb,flow/pdn.tcl,$(BUILD_DIR)/3_taps.odb scripts/c
 $(eval $(call stage,scan,5_scan.odb,flow/scan_swap.tcl,$(BUILD_DIR)/4_pdn.odb))
 $(eval $(call stage,place,6_place.odb,flow/place.tcl,$(BUILD_DIR)/5_scan.odb $(SDC_FILES) $(RULES)))
 $(eval $(call stage,stitch,7_stitch.odb,flow/scan_stitch.tcl,$(BUILD_DIR)/6_place.odb $(SDC_FILES) constraints/$(DESIGN).scan.sdc $(RULES)))
-$(eval $(call stage,def,placed.def,flow/write_def.tcl,$(BUILD_DIR)/6_place.odb))
+$(eval $(call stage,def,placed.def,flow/write_def.tcl,$(BUILD_DIR)/7_stitch.odb))
 
 # ---------------------------------------------------------------- picture
 picture: doc/images/placed.png

@@ -55,7 +55,7 @@ The following table lists the findings of the first review.
      - serious
      - A closed clock gate at power-up hides the synchronous reset from its registers.
      - Every clock gate is enabled in reset, and the reset length covers the latch and the reset pipeline.
-     - Bench run reset_min (both resets at minimum length). Gate-level runs from random starts and the four-state reset simulation are not run yet.
+     - Bench run reset_min (both resets at minimum length). Gate-level runs from random starts are sign-off's gatesim check; the four-state reset simulation is not yet a committed check.
    * - DR-7
      - serious
      - A reset of one domain alone loses the toggle count, so the clk side runs on defaults while APB reads new values.
@@ -70,7 +70,7 @@ The following table lists the findings of the first review.
      - serious
      - Shift-mode hold on the crossings is never repaired, since the flow's case analysis stops the clocks.
      - Crossing bounds and hold exceptions kept in shift, and the flow SDC leaves scan_en and scan_mode free.
-     - Early sign-off run of both modes passes. Hold repair and the shift-mode timing need the clock tree, not run yet.
+     - Early sign-off run of both modes passes; the flow repairs hold with scan_en free (routed FF hold +7.2 ps). The scan shift simulation through all 24 chains passes and fails on a broken chain.
    * - DR-10
      - serious
      - Ready and valid outputs stay high until the first edge after rst_n falls.
@@ -85,7 +85,7 @@ The following table lists the findings of the first review.
      - serious
      - Via stacks land M6 pads on reserved tracks.
      - Stacks cross M6 and M7 between reserved tracks, checked right after the grid.
-     - Reserved-track check after the grid: 0 shapes; seen failing on a strap laid on track 25.
+     - Reserved-track check after the grid and on the routed design: 0 shapes; seen failing on a strap and on a wire laid on reserved tracks.
    * - DR-13
      - serious
      - Point sources 50 um apart overstate the IR drop.
@@ -100,12 +100,12 @@ The following table lists the findings of the first review.
      - moderate
      - Gated flops lag macro pins by about 100 ps.
      - Gated nets go to the tree builder, with matched delay on macro and ungated leaves.
-     - Needs the clock tree, not run yet.
+     - Own clock check over flops and macro pins, gates left out, at SS and FF: 334.4 ps insertion and 41.2 ps skew at SS; seen failing with 100 ps added to one flop.
    * - DR-16
      - moderate
      - Skew measured over clock gates cannot meet 60 ps.
      - Skew and insertion delay over flops and macro pins only.
-     - Needs the clock tree, not run yet.
+     - Own clock check over flops and macro pins, gates left out, at SS and FF: 334.4 ps insertion and 41.2 ps skew at SS; seen failing with 100 ps added to one flop.
    * - DR-17
      - minor
      - A pclk pin on M5 makes its trunk run below M6.

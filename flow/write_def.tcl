@@ -6,5 +6,5 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build_dir/6_place.odb
+read_db $build_dir/7_stitch.odb
 write_def $build_dir/placed.def

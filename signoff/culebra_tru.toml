@@ -64,3 +64,19 @@ reason = "the APB completer has no wait state, so PREADY is tied high"
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "no logic depends on test mode yet; the port is kept for the tester interface"
+
+# ---------------------------------------------------------------- scan ports in func
+# The specification budgets the scan ports only in shift. In func their
+# paths still exist once the chains are stitched, so they get the detector
+# stream's budget against clk, and chain 13, which ends on pclk flops, the
+# APB budget against pclk.
+[[timing.port]]
+name      = ["scan_out[13]"]
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
