@@ -67,9 +67,8 @@ reason = "no logic depends on test mode yet; the port is kept for the tester int
 
 # ---------------------------------------------------------------- scan ports in func
 # The specification budgets the scan ports only in shift. In func their
-# paths still exist once the chains are stitched, so they get the detector
-# stream's budget against clk, and chain 13, which ends on pclk flops, the
-# APB budget against pclk.
+# paths still exist once the chains are stitched, so they get 100 ps against
+# clk, and chain 13, which ends on pclk flops, the APB budget against pclk.
 [[timing.port]]
 name      = ["scan_out[13]"]
 modes     = ["func"]
@@ -78,5 +77,5 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.320]
-output_ns = [0.0, 0.320]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
