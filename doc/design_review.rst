@@ -55,7 +55,7 @@ The following table lists the findings of the first review.
      - serious
      - A closed clock gate at power-up hides the synchronous reset from its registers.
      - Every clock gate is enabled in reset, and the reset length covers the latch and the reset pipeline.
-     - Bench run reset_min (both resets at minimum length). Gate-level runs from random starts are sign-off's gatesim check; the four-state reset simulation is not yet a committed check.
+     - Bench run reset_min (both resets at minimum length). Sign-off's gatesim check passes on the synthesized and routed netlists from three random starts and all ones. The four-state reset simulation is not yet a committed check.
    * - DR-7
      - serious
      - A reset of one domain alone loses the toggle count, so the clk side runs on defaults while APB reads new values.
@@ -90,7 +90,7 @@ The following table lists the findings of the first review.
      - serious
      - Point sources 50 um apart overstate the IR drop.
      - Sources under each bump's 16 um pad, straps at 20 um or less.
-     - Feed points in the sign-off configuration. The ir check needs the routed layout, not run yet.
+     - Feed points in the sign-off configuration. The whole run reads 2.82% on VDD and 5.10% on VSS against 3%: open.
    * - DR-14
      - moderate
      - The lanes do not fit under the fine banks.

@@ -22,4 +22,5 @@ first-placement    3be1779  placement  -123.9           -63.7   not run  not run
 placed-timing      71a1fb1  placement  -13.2            -0.050  not run  not run   not run  19,325         136,507
 first-route        f937d2a  drt        +7.9             0       +6.5 FF  0         2,766    not read       140,915
 grid-markers       ff8c47d  drt        +14.3            0       +7.2 FF  0         0        not read       139,559
+first-signoff      013f320  sign-off   -0.063 (scan)    --      +7.1 FF  --        --       --             139,559
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
