@@ -28,10 +28,15 @@ These lines were read from its output::
     FAIL  crossings    5 of 6 items passed
     FAIL  power        4 of 5 items passed
     FAIL  gatesim      24 of 25 items passed
+    FAIL  parasitics   3 of 4 items passed
+    OPEN  slack        40 of 42 items passed
+          fail setup/func/SS: -0.00338 ns, scan_in[4] to u_solver.delay_line[0][2]/SI
+          fail output_setup/func/SS: -0.06302 ns, u_frontend.partial_01[1][14]/QN to scan_out[23]; 7 of 253 endpoints miss
+    FAIL  corners      11 of 12 items passed
 
 Every FAIL above has one failing item only, the stale pending row of that
 check ("nothing fails under the pending row"), so antenna, lvs, equiv,
-placement, grid, crossings, power and gatesim passed on the design. The rows
+placement, grid, crossings, power, gatesim, parasitics and corners passed on the design. Slack missed only on scan ports in func. The rows
 were removed.
 
 2. Figures read from the unfinished checks
@@ -44,7 +49,7 @@ check                figure
 ===================  ==============================================================
 ir, VDD              2.82% (19.8 mV) against 3%
 ir, VSS              5.10% (35.7 mV) against 3%: a miss
-slack, func SS       five scan_out paths, -63 ps at worst, against a 320 ps budget
+slack, func SS       7 scan_out paths, -63 ps at worst, against a 320 ps budget
 slack, func FF hold  +7.1 ps
 ===================  ==============================================================
 
@@ -56,6 +61,6 @@ VDD one, and the drop on VSS is nearly twice that on VDD.
 3. Not read
 ===========
 
-rtl, structure, macros, routing, drc, corners, parasitics, clocks, electrical,
-sdc, constrained, exceptions, mutants and goals had not reported. They stay in
+rtl, structure, macros, routing, drc, clocks, electrical, sdc, constrained,
+exceptions, mutants and goals had not reported. They stay in
 signoff/pending.
