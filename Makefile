@@ -256,6 +256,17 @@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/11_final.odb ;
 
 views: final gds routed_picture
 
+# ---------------------------------------------------------------- drop estimate
+# The layout tool's own static drop at the sign-off feed points, for
+# judging a grid before a sign-off run. IR_DB picks another stage.
+.PHONY: ir_estimate
+IR_DB ?= $(BUILD_DIR)/11_final.odb
+
+ir_estimate: flow/ir_estimate.tcl signoff/$(DESIGN).power.toml
+	@mkdir -p $(LOG_DIR)
+	IR_DB=$(IR_DB) $(call layout,flow/ir_estimate.tcl,$(LOG_DIR)/ir_estimate.log)
+	@grep -E 'Net  |Worstcase IR|Percentage' $(LOG_DIR)/ir_estimate.log
+
 # ---------------------------------------------------------------- GDS
 # The fakeram macros have no layout in the kit and stay empty cells.
 KIT_GDS    := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -196,6 +196,56 @@ proc stack_level {net_name centre y low high} {
   error "no free M6 track near y = $y for $net_name"
 }
 
+# Nearest free M6 track to y whose M8 pad lies inside a strap of the net
+proc strap_level {net_name x y} {
+  global m6_offset m6_pitch
+  set base [expr {$m6_offset + round(double($y - $m6_offset) / $m6_pitch) * $m6_pitch}]
+  for {set step 0} {$step < 64} {incr step} {
+    foreach sign {1 -1} {
+      set candidate [expr {$base + $sign * $step * $m6_pitch}]
+      if {[free_m6_track $candidate] && [m8_state $net_name $x $candidate] == 1} {
+        return $candidate
+      }
+    }
+  }
+  return {}
+}
+
+# ---------------------------------------------------------------- macro columns
+# Columns between the M9 straps for the macro stripes, the ground net's
+# shifted by half a step so that the two nets never share an M5 track,
+# and none within half a step of any M9 strap centre.
+set all_centres {}
+foreach net $nets {
+  foreach strap [net_shapes $net M9] {
+    lassign $strap x1 y1 x2 y2
+    lappend all_centres [expr {($x1 + $x2) / 2}]
+  }
+}
+set column_step [expr {round($macro_stack_step * $dbu)}]
+set column_keep [expr {$column_step / 4}]
+set extra_columns [dict create]
+set shift 0
+foreach net $nets {
+  set columns {}
+  set x [expr {round($m9_centre_phase * $dbu) + $shift}]
+  while {$x < [$core xMax]} {
+    set clear 1
+    foreach centre $all_centres {
+      if {abs($centre - $x) < $column_keep} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend columns $x
+    }
+    incr x $column_step
+  }
+  dict set extra_columns [$net getName] $columns
+  set shift [expr {$column_step / 2}]
+}
+
 # ---------------------------------------------------------------- stacks
 set stacks 0
 set uppers 0
@@ -231,22 +281,44 @@ foreach net $nets {
   foreach target $targets {
     lassign $target layer x1 y1 x2 y2
     set y [expr {($y1 + $y2) / 2}]
+
+    # A macro draws its whole current through its stripes, so besides the
+    # columns under the M9 straps each stripe gets stacks between them
+    # that end on an M8 strap of the net.
+    set columns {}
     foreach centre $centres {
-      if {$centre - $margin < $x1 || $centre + $margin > $x2} {
-        continue
+      if {$centre - $margin >= $x1 && $centre + $margin <= $x2} {
+        lappend columns [list $centre 1]
       }
+    }
+    if {$layer eq "M4"} {
+      foreach x [dict get $extra_columns $net_name] {
+        if {$x - $margin >= $x1 && $x + $margin <= $x2} {
+          lappend columns [list $x 0]
+        }
+      }
+    }
+
+    foreach column $columns {
+      lassign $column centre under_m9
       # M5 is on a 48 nm grid and M7 on a 64 nm one, so the lower part of
       # the stack stands on the M5 track nearest the strap centre.
       set x5 [expr {$m5_offset + round(double($centre - $m5_offset) / $m5_pitch) * $m5_pitch}]
+      if {$under_m9} {
+        lassign [dict get $spans $centre] low high
+        set level [stack_level $net_name $centre $y $low $high]
+      } else {
+        set level [strap_level $net_name $centre $y]
+        if {$level eq {}} {
+          continue
+        }
+      }
       if {$layer eq "M2"} {
         odb::dbSBox_create $swire $via_23 $x5 $y STRIPE
         odb::dbSBox_create $swire $via_34 $x5 $y STRIPE
       }
       odb::dbSBox_create $swire $via_45 $x5 $y STRIPE
       incr stacks
-
-      lassign [dict get $spans $centre] low high
-      set level [stack_level $net_name $centre $y $low $high]
       set used [expr {[dict exists $levels $centre] ? [dict get $levels $centre] : {}}]
       set nearest {}
       foreach other $used {

@@ -56,15 +56,19 @@ set narrow_row    14.0
 set power_net      VDD
 set ground_net     VSS
 set rail_width     0.018
-set m8_width       1.600
-set m8_pitch       19.200
-set m9_width       1.600
+set m8_width       1.760
+set m8_pitch       6.400
+set m9_width       1.760
 set m9_pitch       8.192
 set m8_to_m9_cut   0.114
+# Straps stay below 1.805 um, above which the technology LEF asks for two
+# cuts in every via that reaches them from below.
 # M9 strap centres sit on M7 tracks of index 2 modulo 4, midway between
 # reserved ones, so that the stacks below them cross M7 on a free track.
 set m9_centre_phase 0.144
 set m9_centre_step  0.256
+# Columns of macro stacks that end on M8, between the M9 straps
+set macro_stack_step 2.048
 
 # ---------------------------------------------------------------- scan swap
 set scan_flop_map {

@@ -61,9 +61,23 @@ names  = ["apb_pready"]
 reason = "the APB completer has no wait state, so PREADY is tied high"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_13"]
+reason = "lockup latch where scan chain 13 passes from clk to pclk flops; transparent while clk is low"
+
+[[allow]]
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "no logic depends on test mode yet; the port is kept for the tester interface"
+
+# ---------------------------------------------------------------- retimed
+# Synthesis moves part of the carry-save addition across the lane's first
+# pipeline registers, so bits 18 to 20 of some elements have no partner of
+# the same name. The project's own equivalence job proves the synthesized
+# netlist against the RTL.
+[[retimed]]
+registers = ["u_solver.g_lane*.u_lane.stage1_sum*"]
+reason    = "synthesis moves part of the carry-save addition across the lane's stage-1 registers"
 
 # ---------------------------------------------------------------- scan ports in func
 # The specification budgets the scan ports only in shift. In func their
