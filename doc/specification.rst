@@ -1020,15 +1020,18 @@ layer  direction    width       pitch      placement
 =====  ===========  ==========  =========  ==========================================
 M1     horizontal   0.018 um    0.54 um    on every row boundary, VDD and VSS alternate
 M2     horizontal   0.018 um    0.54 um    over the M1 rails, joined to them
-M8     horizontal   1.600 um    19.20 um   per net, VSS 9.60 um above VDD
-M9     vertical     1.600 um    8.192 um   per net, VSS 4.096 um right of VDD, centres
+M8     horizontal   1.760 um    6.40 um    per net, VSS 3.20 um above VDD
+M9     vertical     1.760 um    8.192 um   per net, VSS 4.096 um right of VDD, centres
                                            on M7 tracks of index 2 modulo 4
 =====  ===========  ==========  =========  ==========================================
 
 M8 and M9 join at every crossing of the same net, with a cut pitch of
 0.114 um. The M9 straps are the supply pins of the block. The M9 pitch is
 below the 9.5 um channel rows, so that every channel row of each net crosses a
-strap of its own net.
+strap of its own net. The straps stay below 1.805 um wide, because the
+technology LEF asks for two cuts in a via that reaches a wider wire from below,
+and the stacks have one. The gap of 1.44 um between M8 straps keeps the 1 um
+spacing of long M8 edges.
 
 12.2 Via stacks
 ---------------
@@ -1060,7 +1063,14 @@ M5 pieces joined       0.2 um      gap below which they form one wire, to avoid
                                    end-of-line spacing and keep-out faults
 =====================  ==========  ==============================================
 
-The current floorplan has 36,698 stacks with 34,765 upper parts. All supply
+A macro draws its whole current through its M4 stripes, and the 128x64 line
+buffer has only two M9 straps of each net over it. Each macro stripe therefore
+also gets stacks in columns every 2.048 um between the M9 straps, which end on
+an M8 strap of the net, at the nearest free M6 track inside that strap. The
+columns of VSS are shifted by 1.024 um from those of VDD, and none lies within
+0.512 um of an M9 strap centre, so that no two stacks share an M5 track.
+
+The current floorplan has 74,096 stacks with 45,880 upper parts. All supply
 shapes of both nets are connected, the reserved-track check finds no shape
 near a reserved track after the grid is built, and the router reports no
 fault on either supply net.
@@ -1068,28 +1078,42 @@ fault on either supply net.
 12.3 Static drop
 ----------------
 
-The static drop is estimated for each rail at 2.5 W/mm2 over the core, which
-includes 3 mW for each 256x128 macro and 1.5 mW for the line buffer, at 0.70 V.
-The sources are the points on the M9 straps under each bump's 16 um pad, with
-the bumps of each rail at a pitch of 50 um. Sheet resistance is taken as
-0.4 ohm/sq on M8 and M9, and rails and vias follow the kit's RC values.
+The limit is 3% of 0.70 V on each rail. The sources are the points on the M9
+straps under each bump's 16 um pad, with the bumps of each rail at a pitch of
+50 um, VDD from (25, 25) um and VSS from (50, 50) um of the die's lower left
+corner. VSS thus has a band of about 50 um along the west and south edges
+without a bump, which is the worst alignment a 50 um pitch allows, and the
+grid is sized for it.
 
-The following table gives the estimate.
+Each macro draws its Liberty power plus the figure of the limits (3 mW for a
+256x128 macro, 1.5 mW for the line buffer), and the kit's model gives the line
+buffer the same internal power as a 256x128 macro on a quarter of the area.
+The macros so draw about two thirds of the block's 0.27 to 0.29 W, and they
+and the west band set the worst drop, not the rails under the cells. The first
+estimate of this section, 0.9% for a uniform 2.5 W/mm2, missed both.
 
-===========================  ==============================================  =======
-part                         derivation                                      drop
-===========================  ==============================================  =======
-current                      2.5 W/mm2 x 0.098 mm2 / 0.70 V = 350 mA         --
-M8 and M9 mesh               8.9 mA per bump, 3.1 ohm/sq effective,          5.3 mV
-                             spreading from a 16 um pad over 50 um
-via stack                    80.7 ohm, 7.9 uA for each 8.19 um of rail       0.6 mV
-M1 and M2 rail               28 ohm/um, 0.96 uA/um, 8.19 um between stacks   0.2 mV
-total                                                                        6.1 mV
-===========================  ==============================================  =======
+The layout tool's own analysis (``make ir_estimate``) reads the routed
+database with the kit's sheet and cut resistances (M8 and M9 at M7's
+0.40 ohm/sq, since the kit gives them none), the macros as above and the cells
+at a switching activity of 0.15, and feeds the same points as sign-off. The
+following table compares the two grids. Sign-off's figures come from its
+whole runs, named in runs/.
 
-The estimate is 0.9% of the supply on each rail, against the limit of 3%. The
-chip-level grid adds its own drop to the block's, so the integration notes give
-the bump pitch and pad size that the estimate assumes.
+=========================================  =====  =====  =========  =========
+grid                                       VDD    VSS    sign-off   sign-off
+                                           est.   est.   VDD        VSS
+=========================================  =====  =====  =========  =========
+M8 1.6 um at 19.2 um, stacks at M9 only    3.25%  6.26%  2.82%      5.10%
+M8 1.76 um at 6.4 um, macro columns to M8  2.24%  2.74%  see runs/  see runs/
+=========================================  =====  =====  =========  =========
+
+The estimate reads 15 to 20% above sign-off, whose workload gives less cell
+power. On the old grid the worst VSS points were the line buffer (35.7 mV)
+and the west channel rows, fed sideways over 40 um of 1.6 um M8 straps. The
+denser M8 mesh cuts that path to less than half its resistance, and the macro
+columns triple the stacks under each macro. The chip-level grid adds its own
+drop to the block's, so the integration notes give the bump pitch, pad size
+and alignment that the figures assume.
 
 13. Manufacturability rules
 ===========================
