@@ -29,7 +29,7 @@ supply bumps               one bump per rail every 50 um in both directions,
                            straps, VDD from (25, 25) um and VSS from
                            (50, 50) um of the die's lower left corner; the IR
                            check feeds the grid at those points, and this VSS
-                           alignment is the worst that the pitch allows
+                           alignment is close to the worst that the pitch allows
 chip buses over the block  one M6 track in five and one M7 track in four are
                            left free over the whole outline
 clk insertion delay        at most 380 ps, skew at most 60 ps, to balance with

@@ -1082,7 +1082,7 @@ The limit is 3% of 0.70 V on each rail. The sources are the points on the M9
 straps under each bump's 16 um pad, with the bumps of each rail at a pitch of
 50 um, VDD from (25, 25) um and VSS from (50, 50) um of the die's lower left
 corner. VSS thus has a band of about 50 um along the west and south edges
-without a bump, which is the worst alignment a 50 um pitch allows, and the
+without a bump, which is close to the worst alignment a 50 um pitch allows, and the
 grid is sized for it.
 
 Each macro draws its Liberty power plus the figure of the limits (3 mW for a
