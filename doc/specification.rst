@@ -789,16 +789,26 @@ pclk   pclk    10 ns       the APB registers, the pclk-side crossing registers
 10.1 Clock tree
 ---------------
 
-The clk pin is placed on M7 at the centre of the north edge. The trunk runs
-down to the centre of the street and then as a spine along it on M6. M7
-branches leave the spine for the leaf buffers at the macro clock pins, the
-unit and lane clock gates and the register clusters. A trunk net is a clock
-net that drives a clock buffer or inverter. Trunk nets are routed on M6 and M7
-only, at double spacing, on tracks that also keep double spacing from the
-reserved tracks: track 2 of each group of four on M7, and track 2 or 3 of each
-group of five on M6. The trunk buffers are placed by script, with 160 to
-200 ps from the pin to the branch taps at the slow corner. The pclk tree
+The clk pin is placed on M7 at the centre of the north edge. A trunk net is a
+clock net that drives a clock buffer or inverter, whether or not it also
+drives clock gates or registers. Trunk nets are routed on M6 and M7 only, at
+double spacing, on tracks that also keep double spacing from the reserved
+tracks: track 2 of each group of four on M7, and track 2 or 3 of each group of
+five on M6. They reach the pins of their loads by via stacks. The pclk tree
 follows the same trunk rules.
+
+The tree is built by the layout tool's tree builder from the pin, with
+BUFx16f to BUFx4f buffers and a skew bound of 40 ps, and every net behind a
+clock gate is handed to it. The trunk rule is then put on every trunk net
+(166 on the current layout), and the router holds them to M6 and M7.
+
+The plan also asked for a trunk drawn by script down to the centre of the
+street and a spine along it, with its buffers placed by script. That was not
+built. The tree builder's tree meets the insertion and skew targets of
+section 10.3 at both corners without it, and a spine driven from one point
+would leave its far taps 60 to 90 ps later than the near ones, which the tree
+builder does not balance across separately built branches (a first estimate
+from the wire delay of 170 um of M6 on each side).
 
 10.2 Clock gates
 ----------------
@@ -861,6 +871,9 @@ exceptions are the same in both modes. In shift the clocks are synchronous,
 but ``scan_en`` deselects the D pins that the crossings reach, and the one
 chain that passes from clk to pclk flops does so through a lockup latch that
 is timed normally.
+
+The block is signed off as one level, so flat timing across a hierarchy does
+not apply to it. Its timing views (integration notes) are for the chip.
 
 11. Floorplan
 =============
