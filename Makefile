@@ -303,3 +303,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include tools/equiv.mk
+include tools/reset_x.mk
