@@ -55,7 +55,7 @@ The following table lists the findings of the first review.
      - serious
      - A closed clock gate at power-up hides the synchronous reset from its registers.
      - Every clock gate is enabled in reset, and the reset length covers the latch and the reset pipeline.
-     - Bench run reset_min (both resets at minimum length). Sign-off's gatesim check passes on the synthesized and routed netlists from three random starts and all ones. The four-state reset simulation is not yet a committed check.
+     - Bench run reset_min (both resets at minimum length). Sign-off's gatesim check passes on the synthesized and routed netlists from three random starts and all ones. ``make reset_x``: a four-state simulation from an unknown state, rst_n held 16 clk periods and presetn 4 pclk periods, finds the six control outputs known at every clk and pclk edge through 600 clk cycles after release, and det_ready, hgt_tvalid and att_valid 0 throughout rst_n, on the RTL and the synthesized netlist. ``make reset_x_bad`` rejects three patched RTL cases. Only one reset order is run, and no tile passes in its window.
    * - DR-7
      - serious
      - A reset of one domain alone loses the toggle count, so the clk side runs on defaults while APB reads new values.
