@@ -304,3 +304,4 @@ clean:
 
 include tools/equiv.mk
 include tools/reset_x.mk
+include scripts/checks.mk

@@ -1,0 +1,44 @@
+# ======================================================================
+# checks.mk
+# Vt share and outline checks of the layout
+# ======================================================================
+
+.PHONY: check_vt_share check_vt_share_bad check_outline check_outline_bad
+
+# RULE_DB of the Makefile names the final database, so a copy can be
+# checked without rebuilding the layout.
+OUTLINE_DB ?= $(BUILD_DIR)/2_floorplan.odb
+
+# ---------------------------------------------------------------- Vt share
+check_vt_share: $(RULE_DB) scripts/check_vt_share.tcl
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(RULE_DB) $(call layout,scripts/check_vt_share.tcl,$(LOG_DIR)/check_vt_share.log)
+	@sed -nE '/^Vt share of/,/^(PASS|FAIL)/p' $(LOG_DIR)/check_vt_share.log
+
+# Shows the check failing with every fourth LVT or RVT cell turned SLVT.
+check_vt_share_bad: $(RULE_DB) scripts/check_vt_share.tcl
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/vt_share_bad.tcl CHECK_DB=$(RULE_DB) \
+	    $(LAYOUT) -log $(LOG_DIR)/check_vt_share_bad.log scripts/check_vt_share.tcl > /dev/null 2>&1; then \
+	  echo "check_vt_share passed an SLVT share over the limit"; exit 1; \
+	elif grep -q '^FAIL slvt_share' $(LOG_DIR)/check_vt_share_bad.log; then \
+	  grep -E '^(vt_share_bad|SLVT |FAIL)' $(LOG_DIR)/check_vt_share_bad.log; \
+	else echo "check_vt_share failed, but not on the SLVT share"; exit 1; fi
+
+# ---------------------------------------------------------------- outline
+check_outline: $(OUTLINE_DB) scripts/check_outline.tcl
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(OUTLINE_DB) $(call layout,scripts/check_outline.tcl,$(LOG_DIR)/check_outline.log)
+	@sed -nE '/^outline of/,/^outline check/p' $(LOG_DIR)/check_outline.log
+
+# Shows the check failing on a core 30 um lower, which is off in both
+# the ratio and the starting utilization.
+check_outline_bad: $(OUTLINE_DB) scripts/check_outline.tcl
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_CASE=tests/cases/outline_bad.tcl CHECK_DB=$(OUTLINE_DB) \
+	    $(LAYOUT) -log $(LOG_DIR)/check_outline_bad.log scripts/check_outline.tcl > /dev/null 2>&1; then \
+	  echo "check_outline passed a core of the wrong size"; exit 1; \
+	elif grep -q '^FAIL core_ratio' $(LOG_DIR)/check_outline_bad.log \
+	    && grep -q '^FAIL starting_utilization' $(LOG_DIR)/check_outline_bad.log; then \
+	  grep -E '^(core |FAIL)' $(LOG_DIR)/check_outline_bad.log; \
+	else echo "check_outline failed, but not on both the ratio and the utilization"; exit 1; fi
