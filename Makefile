@@ -305,3 +305,4 @@ clean:
 include tools/equiv.mk
 include tools/reset_x.mk
 include scripts/checks.mk
+include flow/views.mk
