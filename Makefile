@@ -242,7 +242,7 @@ scan_shift_bad: $(BUILD_DIR)/7_stitch.odb scripts/scan_cut.tcl
 	else echo "scan shift failed, but not on chain 7 alone"; exit 1; fi
 
 # ---------------------------------------------------------------- clock tree and routing
-.PHONY: cts groute route final gds routed_picture views
+.PHONY: cts groute route eco final gds routed_picture views
 
 ROUTE_FLOW := flow/corners.tcl flow/clock_figures.tcl flow/stage_report.tcl
 STAGE_SDC  := $(SDC_FILES) constraints/$(DESIGN).scan.sdc
@@ -250,7 +250,8 @@ STAGE_SDC  := $(SDC_FILES) constraints/$(DESIGN).scan.sdc
 $(eval $(call stage,cts,8_cts.odb,flow/cts.tcl,$(BUILD_DIR)/7_stitch.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,groute,9_groute.odb,flow/grt.tcl,$(BUILD_DIR)/8_cts.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,route,10_route.odb,flow/drt.tcl,$(BUILD_DIR)/9_groute.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
-$(eval $(call stage,final,11_final.odb,flow/final.tcl,$(BUILD_DIR)/10_route.odb flow/corners.tcl))
+$(eval $(call stage,eco,10_eco.odb,flow/eco.tcl,$(BUILD_DIR)/10_route.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
+$(eval $(call stage,final,11_final.odb,flow/final.tcl,$(BUILD_DIR)/10_eco.odb flow/corners.tcl))
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/11_final.odb ;
 
@@ -306,3 +307,20 @@ include tools/equiv.mk
 include tools/reset_x.mk
 include scripts/checks.mk
 include flow/views.mk
+
+# ---------------------------------------------------------------- sign-off
+# make signoff rebuilds what is missing or changed up to the GDS and the
+# hand-off views, runs the sign-off command on the whole configuration and
+# then every own check of the project. It fails if either fails.
+.PHONY: signoff own_checks
+
+SIGNOFF_CORES ?= 4
+
+own_checks: check_floorplan check_outline check_rules check_clock check_vt_share \
+            scan_shift equiv equiv_routed reset_x
+
+signoff: final gds views_handoff
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
+	  $(MAKE) -k own_checks; own=$$?; \
+	  echo "sign-off exit $$status, own checks exit $$own"; \
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ]

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build_dir/10_route.odb
+read_db $build_dir/10_eco.odb
 
 # ---------------------------------------------------------------- fillers
 # Only the device-free fillers go in, because the padding sites beside the
