@@ -1,0 +1,47 @@
+.. ======================================================================
+.. rtl-freeze.rst
+.. RTL freeze and the outline it sets
+.. ======================================================================
+
+==========
+RTL freeze
+==========
+
+1. Declaration
+==============
+
+The RTL is frozen at commit dc19f85, the last commit that changed rtl/. After
+it, a change to rtl/ needs a reason from a report, a review finding or a
+failing test, and is recorded here with that reason.
+
+The runs after dc19f85 called for no RTL change. The only finding against the
+RTL itself, the sign-off rtl check on 24 registers of the lanes' carry-save
+sum, comes from synthesis moving part of the addition across those registers,
+and is answered in the sign-off configuration (retimed registers), with the
+synthesized netlist proved equal to the RTL by the project's own equivalence
+job.
+
+2. Outline
+==========
+
+The core is sized from the synthesis of the frozen RTL as the specification's
+floorplan section says: (standard-cell area + 42,496 um2 of macros) / 0.60,
+at a width-to-height ratio of 1.2. The figures below are read from the
+floorplan report of the flow and from the outline script
+(``make check_outline``).
+
+=============================  ======================
+figure                         value
+=============================  ======================
+synthesized cells              111,297 (macros aside)
+standard-cell area             16,219.2 um2
+macro area                     42,496.0 um2
+core outline                   342.684 x 285.660 um
+die outline                    347.004 x 289.980 um
+starting utilization           0.600
+core width to height           1.200
+=============================  ======================
+
+The outline is ready to join the limits. It stays as above for every later
+run unless an RTL change with a recorded reason moves the synthesized area by
+more than the rounding of the core to the row and site grid.
