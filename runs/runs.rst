@@ -23,4 +23,9 @@ placed-timing      71a1fb1  placement  -13.2            -0.050  not run  not run
 first-route        f937d2a  drt        +7.9             0       +6.5 FF  0         2,766    not read       140,915
 grid-markers       ff8c47d  drt        +14.3            0       +7.2 FF  0         0        not read       139,559
 first-signoff      013f320  sign-off   -0.063 (scan)    --      +7.1 FF  --        --       --             139,559
+second-signoff     0304b04  sign-off   +14.3            0       +7.5 FF  0         0        20,886         140,400
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
+
+The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
+its own, and gives the commit of the frozen RTL and the outline that its
+synthesis sets.
