@@ -1147,10 +1147,10 @@ sites free. Filler cells without devices may go into them later.
 13.2 Clock trunks
 -----------------
 
-A trunk net is a clock net that drives a clock buffer or inverter and no
-register or macro clock pin. The rule file limits these nets to M6 and M7 in
-global routing and defines a rule with twice the minimum spacing on both
-layers (0.064 um), which the tree step assigns to every trunk net.
+A trunk net is a clock net that drives a clock buffer or inverter, whatever
+else it drives. The rule file limits these nets to M6 and M7 in global
+routing and defines a rule with twice the minimum spacing on both layers
+(0.064 um), which the tree step assigns to every trunk net.
 
 13.3 Reserved tracks
 --------------------
@@ -1181,23 +1181,41 @@ reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
 
 ``make check_rules`` runs the three checks on the final database, and each
 must read zero. The following table gives the checks, their bad inputs and
-their figures on the routed design of commit 013f320.
+their figures on the routed design of commit cfacc4e.
 
 =================================  =====================================  ==========================
 check                              bad input (must fail)                  figure
 =================================  =====================================  ==========================
-scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,699 padded cells
-scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        24.5 um and 71 vias below
-                                                                          M6 on 23 of 203 nets
-scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 6,571,154 shapes
+scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,607 padded cells
+scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        3.1 um and 34 vias below
+                                                                          M6 on 15 of 166 nets
+scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,401,714 shapes
 =================================  =====================================  ==========================
 
 The trunk check takes every clock net that drives a buffer or inverter as a
 trunk, and counts wire below M6 except within 0.2 um of one of the net's pins,
-which is the via stack at the pin. Six of the failing nets also feed clock
-gates, so the rule file of section 13.2 does not take them as trunks and they
-get no layer limit. The other seventeen carry short drops to M4 and M5 in the
-middle of the route. The miss is open.
+which is the via stack at the pin. Every piece it still counts is a jog of
+0.2 to 0.44 um on M2 to M5 beside the input or output pin of a clock buffer,
+which the router draws to reach the pin. The miss is open.
+
+The project's own scripts also measure the following figures, each with a
+bad input on which it must fail.
+
+================================  ==========================================  =====================
+check                             limit                                       figure (cfacc4e)
+================================  ==========================================  =====================
+scripts/check_vt_share.tcl        SLVT at most 25% of the standard cells,     14.1% of 140,401
+                                  fill, taps and macros left out              (LVT 31.1%,
+                                                                              RVT 54.8%)
+scripts/check_outline.tcl         starting utilization 0.60 and core ratio    0.600 and 1.200:1
+                                  1.2, each within 0.01 and 0.02
+scripts/check_clock.tcl           insertion at most 380 ps, skew at most      338.4 ps, 34.4 ps
+                                  60 ps, at SS and FF                         at SS
+================================  ==========================================  =====================
+
+RVT outnumbers LVT in the routed cells because repair takes RVT buffers for
+most of the hold buffers at the macro inputs. LVT stays the main Vt of the
+logic that synthesis maps.
 
 14. Scan
 ========
