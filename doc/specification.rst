@@ -1213,9 +1213,11 @@ scripts/check_clock.tcl           insertion at most 380 ps, skew at most      33
                                   60 ps, at SS and FF                         at SS
 ================================  ==========================================  =====================
 
-RVT outnumbers LVT in the routed cells because repair takes RVT buffers for
-most of the hold buffers at the macro inputs. LVT stays the main Vt of the
-logic that synthesis maps.
+RVT outnumbers LVT in the routed cells. Synthesis already maps 55,466 of its
+111,297 cells to RVT (41,403 LVT, 14,428 SLVT), since it takes RVT on paths
+with slack, and the 16,362 hold buffers that repair adds are RVT. The plan
+names LVT as the main Vt, so this is a deviation, left as it is because
+every timing and power figure meets its limit with it.
 
 14. Scan
 ========
