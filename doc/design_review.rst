@@ -90,7 +90,7 @@ The following table lists the findings of the first review.
      - serious
      - Point sources 50 um apart overstate the IR drop.
      - Sources under each bump's 16 um pad, straps at 20 um or less.
-     - Feed points in the sign-off configuration. The whole run reads 2.82% on VDD and 5.10% on VSS against 3%: open.
+     - Feed points in the sign-off configuration. The first whole run read 5.10% on VSS; with M8 straps at 6.4 um and macro stack columns (specification, section 12) the second whole run reads 2.56% on VDD and 2.41% on VSS against 3% (runs/second-signoff.rst).
    * - DR-14
      - moderate
      - The lanes do not fit under the fine banks.
@@ -100,12 +100,12 @@ The following table lists the findings of the first review.
      - moderate
      - Gated flops lag macro pins by about 100 ps.
      - Gated nets go to the tree builder, with matched delay on macro and ungated leaves.
-     - Own clock check over flops and macro pins, gates left out, at SS and FF: 334.4 ps insertion and 41.2 ps skew at SS; seen failing with 100 ps added to one flop.
+     - Own clock check over flops and macro pins, gates left out, at SS and FF: 338.4 ps insertion and 34.4 ps skew at SS on commit cfacc4e; seen failing with 100 ps added to one flop. Sign-off's clocks check: 25.8 ps skew and 10.3 ps port register skew at SS.
    * - DR-16
      - moderate
      - Skew measured over clock gates cannot meet 60 ps.
      - Skew and insertion delay over flops and macro pins only.
-     - Own clock check over flops and macro pins, gates left out, at SS and FF: 334.4 ps insertion and 41.2 ps skew at SS; seen failing with 100 ps added to one flop.
+     - Own clock check over flops and macro pins, gates left out, at SS and FF: 338.4 ps insertion and 34.4 ps skew at SS on commit cfacc4e; seen failing with 100 ps added to one flop. Sign-off's clocks check: 25.8 ps skew and 10.3 ps port register skew at SS.
    * - DR-17
      - minor
      - A pclk pin on M5 makes its trunk run below M6.
