@@ -24,6 +24,7 @@ first-route        f937d2a  drt        +7.9             0       +6.5 FF  0      
 grid-markers       ff8c47d  drt        +14.3            0       +7.2 FF  0         0        not read       139,559
 first-signoff      013f320  sign-off   -0.063 (scan)    --      +7.1 FF  --        --       --             139,559
 second-signoff     0304b04  sign-off   +14.3            0       +7.5 FF  0         0        20,886         140,400
+third-signoff      cfacc4e  sign-off   +14.3            0       +7.5 FF  0         0        20,886         140,401
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
