@@ -91,3 +91,8 @@ max    = 65536
 figure = "vcycle_lane_cycles"
 value  = "bench_vcycle_cycles * bench_lanes"
 max    = 60000
+
+[[goal]]
+figure = "die_area_um2"            # outline of the frozen RTL at 60% starting utilization, 1.2:1
+min    = 100550
+max    = 100700
