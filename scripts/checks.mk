@@ -59,3 +59,33 @@ check_trunk_spacing_bad: $(RULE_DB) $(RULES)
 	  grep -E '^trunk_spacing_bad:|^short .* wire trunk_spacing_bad |^FAIL trunk spacing' \
 	    $(LOG_DIR)/check_trunk_spacing_bad.log; \
 	else echo "check_trunk_layers failed, but not on the added wire alone"; exit 1; fi
+
+# ---------------------------------------------------------------- integration tables
+# The tables of the integration notes are written from the final database
+# into doc/integration/. TABLE_COMMIT names the commit whose layout they
+# show, which is HEAD unless the database was built from another one.
+.PHONY: integration_tables pin_table scan_table macro_table
+
+TABLE_DB     ?= $(RULE_DB)
+TABLE_COMMIT ?= $(shell git rev-parse --short HEAD)
+TABLE_DIR    := doc/integration
+
+integration_tables: pin_table scan_table macro_table
+
+# integration_table NAME, SCRIPT: one generated table of the integration notes
+define integration_table
+	@mkdir -p $(LOG_DIR) $(TABLE_DIR)
+	@TABLE_DB=$(TABLE_DB) TABLE_FILE=$(TABLE_DIR)/$(1).rst TABLE_COMMIT=$(TABLE_COMMIT) \
+	  $(call layout,$(2),$(LOG_DIR)/$(1).log)
+	@grep -E '^(pin|scan|macro) table|^off track' $(LOG_DIR)/$(1).log
+endef
+
+pin_table: $(TABLE_DB) scripts/pin_table.tcl $(SDC_FILES) constraints/$(DESIGN).func.sdc constraints/$(DESIGN).scan.sdc
+	$(call integration_table,pin_table,scripts/pin_table.tcl)
+
+scan_table: $(TABLE_DB) scripts/scan_table.tcl
+	$(call integration_table,scan_table,scripts/scan_table.tcl)
+
+macro_table: $(TABLE_DB) scripts/macro_table.tcl
+	$(call integration_table,macro_table,scripts/macro_table.tcl)
+
