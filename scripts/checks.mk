@@ -64,7 +64,7 @@ check_trunk_spacing_bad: $(RULE_DB) $(RULES)
 # The tables of the integration notes are written from the final database
 # into doc/integration/. TABLE_COMMIT names the commit whose layout they
 # show, which is HEAD unless the database was built from another one.
-.PHONY: integration_tables pin_table scan_table macro_table
+.PHONY: integration_tables pin_table scan_table macro_table power_corner
 
 TABLE_DB     ?= $(RULE_DB)
 TABLE_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -89,3 +89,16 @@ scan_table: $(TABLE_DB) scripts/scan_table.tcl
 macro_table: $(TABLE_DB) scripts/macro_table.tcl
 	$(call integration_table,macro_table,scripts/macro_table.tcl)
 
+# ---------------------------------------------------------------- power by corner
+# Power of the final database at POWER_CORNER (ss, tt or ff) with the
+# switching activity that a whole sign-off run wrote for its workload.
+POWER_CORNER   ?= ss
+POWER_DB       ?= $(RULE_DB)
+POWER_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+
+power_corner: $(POWER_DB) scripts/power_corner.tcl signoff/$(DESIGN).limits.toml
+	@mkdir -p $(LOG_DIR)
+	@POWER_CORNER=$(POWER_CORNER) POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  $(call layout,scripts/power_corner.tcl,$(LOG_DIR)/power_$(POWER_CORNER).log)
+	@grep -E '^activity:' $(LOG_DIR)/power_$(POWER_CORNER).log
+	@cat $(BUILD_DIR)/power_$(POWER_CORNER).rpt
