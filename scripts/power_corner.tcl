@@ -36,7 +36,11 @@ set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- parasitics
 source $kit_rc
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+set spef_file $build_dir/power_$corner.spef
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
 
 # ---------------------------------------------------------------- activity
 # The activity file sets one array entry per pin or port, with the toggle
@@ -129,11 +133,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ---------------------------------------------------------------- power
-with_output_to_variable json_text {report_power -digits 6 -format json}
+with_output_to_variable power_text {report_power -digits 6}
 set groups [dict create]
-foreach {- group body} [regexp -all -inline {"(\w+)":\s*\{([^\}]*)\}} $json_text] {
-  foreach {- kind value} [regexp -all -inline {"(\w+)":\s*([-0-9.eE+]+)} $body] {
-    dict set groups $group $kind [expr {$value * 1e3}]
+foreach line [split $power_text \n] {
+  if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
+         -> group internal switching leakage total]} {
+    foreach kind {internal switching leakage total} {
+      dict set groups $group $kind [expr {[set $kind] * 1e3}]
+    }
   }
 }
 foreach group {Sequential Combinational Clock Macro Total} {
