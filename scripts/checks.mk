@@ -1,10 +1,10 @@
 # ======================================================================
 # checks.mk
-# Vt share, outline and trunk spacing checks of the layout
+# Own checks and the size account of the layout
 # ======================================================================
 
 .PHONY: check_vt_share check_vt_share_bad check_outline check_outline_bad \
-        check_trunk_spacing_bad
+        check_trunk_spacing_bad size_account
 
 # RULE_DB of the Makefile names the final database, so a copy can be
 # checked without rebuilding the layout.
@@ -102,3 +102,17 @@ power_corner: $(POWER_DB) scripts/power_corner.tcl signoff/$(DESIGN).limits.toml
 	  $(call layout,scripts/power_corner.tcl,$(LOG_DIR)/power_$(POWER_CORNER).log)
 	@grep -E '^activity:' $(LOG_DIR)/power_$(POWER_CORNER).log
 	@cat $(BUILD_DIR)/power_$(POWER_CORNER).rpt
+
+# ---------------------------------------------------------------- size account
+# Cells by unit of the synthesized netlist, and the cells that each stage
+# adds, removes or resizes up to the final layout.
+SIZE_STAGES := 1_synth.v 5_scan.odb 6_place.odb 8_cts.odb 9_groute.odb 10_route.odb 11_final.odb
+
+size_account: $(addprefix $(BUILD_DIR)/,$(SIZE_STAGES)) scripts/size_account.tcl
+	@mkdir -p $(LOG_DIR)
+	@for stage in $(SIZE_STAGES); do \
+	  SIZE_INPUT=$(BUILD_DIR)/$$stage $(LAYOUT) -log $(LOG_DIR)/size_$${stage%%.*}.log \
+	    scripts/size_account.tcl > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/size_$${stage%%.*}.log; exit 1; }; \
+	done
+	@SIZE_REPORT=$(BUILD_DIR)/size_account.rpt $(call layout,scripts/size_account.tcl,$(LOG_DIR)/size_account.log)
+	@cat $(BUILD_DIR)/size_account.rpt
