@@ -12,40 +12,65 @@ Culebra-TRU integration notes
 
 Culebra-TRU is delivered as one hard block, ``culebra_tru``, with its GDS,
 LEF, Liberty views, netlist, SPEF and SDC. The Makefile builds every view from
-the repository. Figures that rest on the abstract SRAM model (typical corner
-only, with a 10% derate) are estimates.
+the repository (section 4). The block measures 347.004 x 289.980 um on ASAP7,
+runs from clk (1,400 MHz) and pclk (100 MHz), and holds 31 SRAM macros of the
+kit's abstract fakeram kind, whose layout the chip supplies (section 11).
+
+The figures in these notes come from the runs in the following table. S3, CC
+and PC ran on the routed layout of commit cfacc4e, whose sign-off record
+landed at e8a813c. The generated tables (GT) name the database and commit
+they were written from in their first lines. Each figure below carries the key
+of its run.
+
+====  =======================================================  ===========================
+key   run                                                      gives
+====  =======================================================  ===========================
+S3    third whole sign-off run, func and shift modes at SS,    timing, clock arrivals,
+      TT and FF (runs/, Third whole sign-off run)              power at TT, static drop
+CC    ``make check_clock`` on the final database               clock insertion and skew
+                                                               at SS and FF
+PC    ``make power_corner`` on the final database with the     power at SS, TT and FF
+      workload activity written by S3
+GT    ``make integration_tables`` on the final database        pin, scan and macro tables
+====  =======================================================  ===========================
+
+Figures that rest on the abstract SRAM model (typical corner only, with a 10%
+derate in timing) are estimates and are marked (est.).
 
 2. Assumptions made by the block
 ================================
 
-The block was closed under the following assumptions about its neighbours.
-Each one must hold in the chip.
+The block was closed under the following assumptions about the chip. Each one
+must hold there.
 
-=========================  ====================================================
-item                       assumption
-=========================  ====================================================
-supply bumps               one bump per rail every 50 um in both directions,
-                           each with a 16 um pad landing on the block's M9
-                           straps, VDD from (25, 25) um and VSS from
-                           (50, 50) um of the die's lower left corner; the IR
-                           check feeds the grid at those points, and this VSS
-                           alignment is close to the worst that the pitch allows
-chip buses over the block  one M6 track in five and one M7 track in four are
-                           left free over the whole outline
-clk insertion delay        at most 380 ps, skew at most 60 ps, to balance with
-                           the digitizer interface and the frame memory
-detector stream            320 ps of input delay against clk, driven from the
-                           west edge
-height and record outputs  360 ps and 285 ps of output delay against clk,
-                           received at the east edge
-APB                        4.0 ns each way against pclk, north edge
-pclk                       100 MHz, asynchronous to clk
-resets                     rst_n held low at least 16 clk periods, presetn at
-                           least 4 pclk periods; either may be asserted alone
-scan                       24 chains, shift at 100 MHz with clk and pclk driven
-                           in phase from one tester clock, scan_mode and
-                           scan_en high
-=========================  ====================================================
+=========================  ====================================================  =======
+item                       assumption                                            section
+=========================  ====================================================  =======
+placement                  R0, with the origin on a multiple of 0.192 um in x    5.1
+                           and y
+chip wires over the block  only on the reserved tracks, one M6 track in five     5.3
+                           and one M7 track in four
+supply bumps               one bump per rail every 50 um in both directions,     9.1
+                           each with a 16 um pad, VDD from (25, 25) um and VSS
+                           from (50, 50) um of the block's lower left corner
+static drop                at most 3% of 0.70 V per rail, block and chip         9.3
+                           together
+clk tree                   insertion delay inside the block at most 380 ps and   7
+                           skew at most 60 ps, so that the chip can balance it
+                           with the digitizer interface and the frame memory
+port timing                320 ps on the detector stream, 360 ps on the          6
+                           heights, 285 ps on the records and 4.0 ns on APB,
+                           each way, every input driven by BUFx4_ASAP7_75t_L
+                           and every output loaded with 10 fF
+pclk                       100 MHz, asynchronous to clk                          7
+resets                     rst_n low for at least 16 clk periods and presetn     8
+                           for at least 4 pclk periods, each with its clock
+                           running
+scan                       24 chains, shift at 100 MHz with clk and pclk in      10
+                           phase from one tester clock
+SRAM macros                a layout of each fakeram master and its timing        11
+                           views, supplied by the chip
+=========================  ====================================================  =======
 
 3. Software sequence
 ====================
@@ -127,3 +152,326 @@ The abstract is read back in the layout tool, and the target fails unless it
 has the size of the block, every port as a pin with a shape, obstructions on M1
 to M7, and every reserved M6 and M7 track open. The fakeram macros have no layout in the kit, so their
 cells in the GDS are empty and the chip must place the SRAM layout.
+
+5. Placement
+============
+
+5.1 Outline and orientation
+---------------------------
+
+The block is a rectangle of 347.004 x 289.980 um (100,624 um2), the size of
+its abstract. The core lies 2.16 um inside the outline on every side, and
+every cell, row, well and implant of the block stays within the core, so the
+chip can place its own cells up to the outline without a halo.
+
+The block must be placed R0, with its origin (the lower left corner of the
+outline, from which every position in these notes counts) on a multiple of
+0.192 um in x and y. That step is the least common multiple of the M4 and M5
+track pitch (0.048 um) and the M6 and M7 track pitch (0.064 um). A chip that
+takes the kit's track offsets from its own origin then finds every pin and
+every reserved track of the block on one of its own tracks, since the block's
+tracks start from its origin with the same offsets. The bump alignment of
+section 9.1 is also taken from the origin in R0, and no other orientation was
+analysed.
+
+5.2 Edges
+---------
+
+The margin between the outline and the core holds no cell. On the cfacc4e
+layout the pin wires run in it on M2 to M7 up to the outline, wires of other
+nets come within 0.85 um of the outline on M4 to M7, and the supply straps on
+M8 and M9 end 1.9 um inside it. The abstract obstructs all of them, so the
+chip's router keeps the spacing of each layer to them outside the outline. Over
+the outline the chip may draw nothing on M1 to M9 except bus wires on the
+reserved tracks of section 5.3 and the bump connections to the M9 straps of
+section 9.1. The block was timed without any chip wire over it.
+
+5.3 Reserved tracks
+-------------------
+
+The following table gives the tracks that stay free for chip buses over the
+whole outline, with k counted from 0.
+
+=====  ==========  ===================  ======  ================================
+layer  direction   track centres (um)   tracks  rule
+=====  ==========  ===================  ======  ================================
+M6     horizontal  y = 0.016 + 0.320 k  907     every fifth kit track from the
+                                                south edge
+M7     vertical    x = 0.016 + 0.256 k  1,356   every fourth kit track from the
+                                                west edge
+=====  ==========  ===================  ======  ================================
+
+A chip wire of the minimum width (0.032 um) may run on any of these tracks.
+No shape of the block comes nearer to such a wire than the minimum spacing of
+its layer (0.032 um, or 0.072 um for a block shape wider than 0.032 um). The
+reserved-track check of ``make check_rules`` finds none of the 7,401,714
+shapes on M6 and M7 of the cfacc4e layout nearer (specification, section
+13.4), and the abstract leaves the tracks open (section 4.2).
+
+6. Pins
+=======
+
+Every signal pin is one shape on the outline, on M4 at the west and east
+edges, on M5 at the north and south edges and on M7 for clk and pclk. The
+detector stream enters on the west edge, and the heights and records leave on
+the east edge. clk, pclk, the resets and APB sit on the north edge and the
+scan ports on the south edge. VDD and VSS are the M9 straps (section 9.1).
+
+A budget is the maximum input delay of an input or output delay of an output,
+in ps after the mean arrival of its clock at the block's registers
+(section 7). The minimum is 0 unless the table gives one. Three other entries
+take the place of a budget. "bound 714" marks a reset, which asserts
+asynchronously, so its paths have a maximum delay of 714 ps without clock
+latency, and its clock column gives the clocks of the synchronizers that it
+reaches. "constant 0" marks a scan control that func mode holds at 0, and
+"clock" marks a clock pin.
+
+The scan ports carry no functional data. Their func budgets of 100 ps against
+clk (4.0 ns against pclk for scan_out[13]) only bound their paths. In shift
+mode every port has 3.0 ns each way (section 10).
+
+The following table lists every signal pin in func mode. Positions are pin
+centres along the edge, y on the west and east edges and x on the north and
+south edges. ``make pin_table``
+(scripts/pin_table.tcl) writes the table from the final database and the func
+constraints as sign-off reads them, and its log names any pin that lies off
+the track grid of its layer. On the cfacc4e layout none does [GT].
+
+.. include:: integration/pin_table.rst
+
+7. Clocks
+=========
+
+clk and pclk each drive a tree that is built inside the block from its pin on
+the north edge. Sign-off [S3] takes the arrival at every register clock pin,
+macros and clock gates left out, midway between its early and late values. It
+gives their mean, the earliest and the latest, and the skew between these two.
+The clock check [CC] takes the late arrival, with the 5% derate, at every flop
+and macro clock pin, and gives the latest and the spread. It runs at SS and FF
+only.
+
+The following table gives both at each corner, in ps.
+
+=====  ======  =========  =========  =========  =========  ===========  =========
+clock  corner  mean       earliest   latest     skew       latest [CC]  skew [CC]
+               [S3]       [S3]       [S3]       [S3]
+=====  ======  =========  =========  =========  =========  ===========  =========
+clk    SS      307.6      294.0      319.8      25.8       338.4        34.4
+clk    TT      232.2      220.7      245.1      24.4       --           --
+clk    FF      190.1      179.1      203.6      24.5       213.8        27.0
+pclk   SS      153.9      150.0      156.1      6.2        157.2        7.8
+pclk   TT      115.0      112.6      117.1      4.5        --           --
+pclk   FF      94.1       92.0       96.2       4.2        97.1         5.3
+=====  ======  =========  =========  =========  =========  ===========  =========
+
+The mean arrival is the reference of every port budget and the delay that the
+chip's tree sees behind each clock pin. The port registers lie within 10.3 ps
+(SS), 12.0 ps (TT) and 12.9 ps (FF) of the mean clk arrival, and the worst
+clock slew is 30.9 ps at TT [S3].
+
+pclk is asynchronous to clk in func mode. Every path between the two is
+bounded to 714 ps without clock latency, so the chip needs no phase relation
+between them (specification, section 10.4). In shift mode both come from one
+tester clock, in phase at the pins.
+
+8. Resets
+=========
+
+rst_n resets the clk domain and presetn the pclk domain. Both are active low,
+asserted asynchronously and released through two-stage synchronizers inside
+the block, so the chip can drive them from any source without synchronizing
+them. Their paths are bounded to 714 ps without clock latency. The worst
+recovery slack is 225.3 ps at SS, at the clk synchronizer behind rst_n [S3].
+
+Each reset must be held for the minimum length in the following table with
+its own clock running, because the synchronous resets behind its synchronizer
+take effect on clock edges. The lengths are those of the specification,
+section 9.1.
+
+=======  ========================  ======================================
+reset    minimum length            covers
+=======  ========================  ======================================
+rst_n    16 clk periods (11.4 ns)  synchronizer, gate latch, deepest clk
+                                   reset pipeline
+presetn  4 pclk periods (40 ns)    synchronizer and the pclk registers
+=======  ========================  ======================================
+
+The resets need no order, and either may be asserted alone. A reset of the
+clk domain alone abandons every tile in flight and keeps the APB registers. A
+reset of the pclk domain alone returns every APB register to its reset value
+and sends that set to the clk domain, and tiles already started keep the
+configuration that they captured (specification, section 9.1). No port
+accepts a transfer while the logic behind it is in reset. After the later
+release, det_ready rises once the clk domain has loaded the configuration,
+within 8 pclk plus 16 clk periods. An APB access within 2 pclk edges after
+presetn rises is lost, and a read returns the reset value (interface
+specification, section 2.5).
+
+9. Power
+========
+
+9.1 Supply pins and bumps
+-------------------------
+
+VDD and VSS are the block's M9 straps, 43 of each net, 1.760 um wide at a
+pitch of 8.192 um per net over the height of the core, with each VSS strap
+4.096 um east of a VDD strap. They join the M8 straps at every crossing of the
+same net (specification, section 12.1).
+
+The block assumes one bump per rail every 50 um in both directions, each with
+a 16 um pad over the M9 straps. The following table gives the bumps, with i
+and j counted from 0, and the feed points of the drop analysis
+(signoff/culebra_tru.power.toml, written from the placed design by
+signoff/power_sources.py).
+
+=====  ========================  =====  ==========================================
+rail   bump centres (um)         bumps  feed points
+=====  ========================  =====  ==========================================
+VDD    (25 + 50 i, 25 + 50 j)    42     252, on the two VDD straps under each pad,
+                                        at the pad centre and 6 um above and below
+VSS    (50 + 50 i, 50 + 50 j)    30     180, on the two VSS straps under each pad
+                                        in the same way
+=====  ========================  =====  ==========================================
+
+A pad lies over straps of both nets, and its vias must reach those of its own
+net only. The feed points are ideal sources, so the drop of section 9.3 is the
+block's part alone. VSS has no bump in a band of about 50 um along the west
+and south edges, which is close to the worst alignment that a 50 um pitch
+allows, and the grid is sized for it (specification, section 12.3).
+
+9.2 Power on the workload
+-------------------------
+
+The following table gives the power on the testbench's sustained workload
+(four tiles, 322,908 clk cycles at 714 ps), in mW.
+
+===============================  =======  =======  =======  =======
+figure                           SS [PC]  TT [S3]  TT [PC]  FF [PC]
+===============================  =======  =======  =======  =======
+total (est.)                     262.5    270.6    271.3    288.7
+macros (est.)                    212.9    212.8    212.9    212.9
+clock tree                       12.4     15.4     15.7     20.7
+leakage (est.)                   6.17     4.30     4.30     4.18
+leakage of the macros (est.)     4.00     4.00     4.00     4.00
+===============================  =======  =======  =======  =======
+
+Each macro counts its Liberty power plus the 3 mW (256x128) or 1.5 mW
+(128x64) that the limits add for an active macro, 91.5 mW in all, so every
+total rests on the abstract model. The macro views exist at the typical corner
+only, which is why the macro rows are the same at every corner. The clock
+tree row holds the clock buffers and clock gates, and the clock pins of the
+flops count with the flops. The activity comes from a simulation without cell
+delays, so glitch power is left out [S3].
+
+Sign-off reports power at TT only. The SS and FF columns come from
+scripts/power_corner.tcl, run as ``make power_corner POWER_CORNER=ss`` (and
+tt, ff) with POWER_ACTIVITY set to the activity file of S3. It loads that
+corner's libraries alone, extracts the parasitics and reads the activity of
+every pin (540,304 of 540,304 annotated). At TT it gives 0.3% more than
+sign-off with its own extraction, and the same leakage.
+
+9.3 Static drop
+---------------
+
+The following table gives the worst static drop of the block's grid at 0.70 V,
+with the TT power of the workload and the feed points of section 9.1 [S3]. The
+rest of the 3% on each rail is what the chip's grid and bumps may add.
+
+=====  ===============  ========================================  ================
+rail   drop (est.)      worst point                               left to the chip
+=====  ===============  ========================================  ================
+VDD    17.9 mV (2.56%)  clkbuf_leaf_260_clk at (118.4, 204.4) um  3.1 mV (0.44%)
+VSS    16.8 mV (2.41%)  clkbuf_6_0__f_clk at (28.6, 225.2) um     4.2 mV (0.59%)
+=====  ===============  ========================================  ================
+
+Both drops rest on the macro power of section 9.2. Feed points other than
+those of section 9.1 change them.
+
+10. Scan
+========
+
+The block has 24 scan chains, each from scan_in[N] to scan_out[N] on the
+south edge. Shift runs with scan_mode and scan_en at 1, and with clk and pclk
+driven in phase from one 100 MHz tester clock. Every port then has a budget of
+3.0 ns each way against the mean arrival of its clock.
+
+The following table gives the timing of the shift mode [S3].
+
+=========================  =========  =========  =========
+figure                     SS         TT         FF
+=========================  =========  =========  =========
+setup slack                460.6 ps   545.5 ps   592.7 ps
+hold slack                 21.2 ps    12.0 ps    7.5 ps
+setup slack at scan_out    6.53 ns    6.66 ns    6.72 ns
+recovery slack of rst_n    225.3 ps   385.6 ps   473.9 ps
+=========================  =========  =========  =========
+
+The worst hold is a chain step, from u_hgt_out.hgt_tdata[59] to the SI pin of
+u_hgt_out.fifo_data[5][23]. The worst setup is a configuration crossing,
+which keeps its bound of 714 ps in shift mode.
+
+The following table gives the chains as ``make scan_table``
+(scripts/scan_table.tcl) traces them on the final database, from each
+scan_out back to its scan_in. The length counts the scan flops, and the
+buffers are the port buffers and those that repair put on the shift path.
+Each scan flop shifts through its QN output and inverts the bit, so the
+polarity gives the bit at scan_out against the bit shifted into scan_in. It
+is inverted on a chain of odd length and true on one of even length.
+
+.. include:: integration/scan_table.rst
+
+Chain 13 holds clk flops first and pclk flops last, with the lockup latch
+scan_lockup_13 (DLLx1) between them. The latch is clocked from the CLK net of
+the last clk flop and is transparent while that clock is low. Each bit thus
+reaches the latch output in the low phase and stays there through the next
+rising edge, at which the first pclk flop takes it. The shift mode times this
+passage as an ordinary path.
+
+The six flops of the three reset synchronizers have no scan twin and lie in no
+chain, so in test their outputs follow rst_n and presetn. ``make scan_shift``
+simulates the shift through all 24 chains on the stitched netlist, whose
+chains have the same lengths (specification, section 14.3). It checks shift
+only.
+
+11. SRAM macros
+===============
+
+The block holds 31 SRAM macros of two kit masters. Both are abstract views.
+The kit gives a LEF and a typical-corner Liberty file for each, and no layout,
+so their cells in the block's GDS are empty. The chip must supply a layout
+cell under each master's name, and timing views at its own corners. The
+following table gives what each layout must match, from the kit's LEF.
+
+===============  =========  ===============  ==========================================
+master           instances  size (um)        pins
+===============  =========  ===============  ==========================================
+fakeram_256x128  30         16.720 x 84.000  267 signal pins on M4 at the west edge,
+                                             VDD and VSS on 110 and 111 M4 stripes
+                                             across the width
+fakeram7_128x64  1          16.720 x 21.600  138 signal pins on M4 at the west edge,
+                                             VDD and VSS on 29 M4 stripes each
+===============  =========  ===============  ==========================================
+
+The clock, enables and address pins sit at the top end of the west edge, the
+write data in the middle and the read data at the bottom. Each layout must
+keep to M1 to M4 within the master's outline, because the block routes its
+signals on M5 to M7 over the macros and lands via stacks on their M4 supply
+stripes (specification, section 12.2). Its pins and stripes must lie where the
+LEF draws them, since the block's wires and stacks end there. The macros are
+placed R0, MX, MY and R180, so each layout must be valid in all four.
+
+The block was closed with the kit's typical model at every corner and a 10%
+derate on the macros' delays and checks. The model gives 218 ps from clk to
+rd_out, 50 ps of setup and of hold on every input and a minimum clk period of
+157 ps, with 25 fF on clk and 5 fF on each other input. A supplied SRAM that is
+slower at any corner than these figures with the derate (240 ps and 55 ps)
+needs the block's timing to be run again with its views. Its power must stay
+within the Liberty power plus the adders of section 9.2, or the drop of
+section 9.3 changes.
+
+The following table gives the placement of each macro as ``make macro_table``
+(scripts/macro_table.tcl) writes it from the final database. x and y are the
+lower left corner of the placed macro, and the pin edge is the side on which
+its pins lie after the orientation.
+
+.. include:: integration/macro_table.rst
