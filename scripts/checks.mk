@@ -64,6 +64,8 @@ check_trunk_spacing_bad: $(RULE_DB) $(RULES)
 # The tables of the integration notes are written from the final database
 # into doc/integration/. TABLE_COMMIT names the commit whose layout they
 # show, which is HEAD unless the database was built from another one.
+# TABLE_DB and POWER_DB can name a copy of the final database, as RULE_DB
+# can, so that the layout is not rebuilt first.
 .PHONY: integration_tables pin_table scan_table macro_table power_corner
 
 TABLE_DB     ?= $(RULE_DB)
