@@ -1181,22 +1181,74 @@ reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
 
 ``make check_rules`` runs the three checks on the final database, and each
 must read zero. The following table gives the checks, their bad inputs and
-their figures on the routed design of commit cfacc4e.
+their figures on the routed design of commit cfacc4e, which is the database
+of the third whole sign-off run and the layout of commit e8a813c.
 
-=================================  =====================================  ==========================
+=================================  =====================================  ============================
 check                              bad input (must fail)                  figure
-=================================  =====================================  ==========================
+=================================  =====================================  ============================
 scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,607 padded cells
 scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        3.1 um and 34 vias below
                                                                           M6 on 15 of 166 nets
+                                   a wire one minimum spacing beside a    24 of 9,980 trunk shapes on
+                                   trunk on M6                            M6 and M7 under 0.064 um,
+                                                                          0.032 um at the least
 scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,401,714 shapes
-=================================  =====================================  ==========================
+=================================  =====================================  ============================
 
 The trunk check takes every clock net that drives a buffer or inverter as a
 trunk, and counts wire below M6 except within 0.2 um of one of the net's pins,
 which is the via stack at the pin. Every piece it still counts is a jog of
 0.2 to 0.44 um on M2 to M5 beside the input or output pin of a clock buffer,
 which the router draws to reach the pin. The miss is open.
+
+The same script measures the double spacing of the trunks. Every trunk wire
+on M6 and M7, and every M6 or M7 enclosure of a trunk via, must keep twice the
+layer's minimum spacing in the technology LEF (0.064 um on both layers) from
+every shape of another net on its layer. Such neighbours are signal and clock
+wires and their vias, other trunks, supply straps and via stacks, pins,
+blockages (the reserved tracks among them), fill and cell geometry. Shapes of
+the trunk's own net, its via stacks and pins included, are not neighbours,
+whatever their distance. The spacing is the distance between the two
+rectangles, so side, end and corner gaps all count. For each layer the check
+prints the trunk shapes checked, the smallest spacing found and the shapes
+short of the limit with the worst ten, and its log lists every short pair. It
+fails on any short shape, and on a layer without trunk shapes.
+``make check_trunk_spacing_bad`` adds a 1 um M6 wire of a new net one minimum
+spacing above the longest M6 piece of clknet_0_clk
+(tests/cases/trunk_spacing_bad.tcl) and passes only if the check lists that
+wire short exactly once, against that trunk.
+
+On the final layout 22 of 5,911 trunk shapes on M6 and 2 of 4,069 on M7 are
+short, in the nine places of the following table. Each place keeps the
+minimum spacing, so the router and sign-off report no violation there.
+
+========================  =====  ================  ==========================  =======
+trunk net                 layer  place (um)        nearest neighbour           spacing
+========================  =====  ================  ==========================  =======
+clknet_0__030401_         M6     212.37, 174.19    signal wire, and a          0.032
+                                                   reserved-track blockage
+_030405_                  M6     198.56, 90.67     signal wire                 0.032
+clknet_0__030405_         M6/M7  199.28, 90.70     signal wire and via         0.032
+clknet_6_4__f_clk         M6     192.47, 126.90    signal wire                 0.032
+clknet_2_1_0__030401_     M6     221.38, 181.94    VSS via stack               0.032
+clknet_2_1__f__030400_    M6     295.07, 145.78    VSS via stack               0.032
+clknet_2_1__f__030406_    M6     286.86, 117.68    VSS via stack               0.032
+clknet_7_7__f_clk         M6     123.04, 194.42    VSS via stack               0.032
+clknet_3_1__f__030409_    M6     41.25, 161.65     reserved-track blockage     0.032
+========================  =====  ================  ==========================  =======
+
+Every trunk net carries the rule clock_trunk (0.064 um on M6 and M7), and the
+router keeps it on 11.94 mm of trunk wire on M6 and M7. On eleven trunk nets
+it drew 4.9 um there without the rule, as tapers on the default rule, and
+each of the nine places lies at such a taper. Eight of them are the via stack
+above the input or output pin of a clock buffer or clock gate, within 0.2 um
+of the pin. The ninth, on clknet_6_4__f_clk, is a taper of 1.2 um in the
+middle of the route, 1.6 um from the nearest pin. The router's own check
+judges a taper at the LEF spacing. It also reported no violation when a
+signal wire was laid one minimum spacing beside a piece that carries the
+rule, so the rule steers the routes but is not checked as a fault. The miss
+is open.
 
 The project's own scripts also measure the following figures, each with a
 bad input on which it must fail.
