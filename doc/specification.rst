@@ -1014,6 +1014,110 @@ fails on any of the following:
 which turns u_fine_bank[0] away from the street and moves det_valid to the
 east edge, and passes only if the check fails.
 
+11.7 Size
+---------
+
+At LANES = 4 the block holds about 111,000 synthesized cells and 140,000
+routed cells, besides its 31 macros. The requirements estimated 80,000
+instances, which was low on two counts. The solver alone takes 60,449
+synthesized cells (54% of the netlist), 29,545 of them in its four lanes, and
+the layout adds 26% to the synthesized count, most of it hold and repair
+buffers. The figures of this section are those of the final database of the
+third whole sign-off run (the layout of commit e8a813c). ``make size_account``
+(scripts/size_account.tcl) measures them again from the netlist and stage
+databases of the build and writes build/culebra_tru/size_account.rpt.
+
+The following table gives the synthesized netlist by unit, with areas at the
+LEF sizes of the cells. Registers and clock gates are counted by their
+hierarchical names, which the flat netlist keeps. Every other cell is counted
+with the unit whose registers and macros it drives, found by tracing its
+outputs forward through the logic.
+
+================================  =======  ==========  ======
+unit                              cells    area um2    flops
+================================  =======  ==========  ======
+u_frontend                        12,683   1,849.3     2,403
+u_rhs_builder                     1,795    285.2       629
+u_rhs_buffers                     10,927   1,708.2     4,280
+u_solver.g_lane[0]                7,908    1,097.2     1,073
+u_solver.g_lane[1]                7,838    1,082.0     1,073
+u_solver.g_lane[2]                6,933    969.8       944
+u_solver.g_lane[3]                6,866    971.1       944
+u_solver, rest                    30,904   4,675.4     9,693
+u_attr                            16,027   2,173.3     2,681
+u_hgt_out                         3,831    615.1       1,217
+u_sequencer                       2,123    334.1       680
+u_apb_regs                        1,723    278.4       575
+u_cdc                             638      124.4       296
+reset synchronizers, clock gates  33       6.3         6
+top glue                          1,068    49.5        1
+total                             111,297  16,219.2    26,495
+================================  =======  ==========  ======
+
+A cell that drives registers of several units counts with the rest of the
+solver where all of them lie in the solver (818 cells), and with the top glue
+otherwise (1,038 cells). Nearly all of the latter are the inverters behind
+registers whose loads lie in several units, such as the held and live
+configuration, because the flops of the netlist have an inverted output only.
+The 62 cells that drive ports alone count with the unit that drives them. No
+second synthesis is made, so the totals are those of the flat synthesis,
+111,297 cells and 16,219.2 um2. Lanes 0 and 1 hold 129 flops more than lanes
+2 and 3, the level-4 right-hand side (128) and its level flag, because only
+they work on level 4. The flops are the 26,489 later scan flops and the six
+synchronizer flops.
+
+The following table gives the cells, taps and fillers after each stage.
+Cells leave out taps, fillers and the macros. The stitching stage is not
+counted apart, and its cells appear with the clock tree.
+
+=========================  =======  ==========  ======  =========
+stage                      cells    area um2    taps    fillers
+=========================  =======  ==========  ======  =========
+synthesis (1_synth.v)      111,297  16,219.2    0       0
+scan swap (5_scan)         111,297  18,150.2    13,760  0
+placement (6_place)        122,764  18,924.8    13,760  0
+clock tree (8_cts)         136,678  20,494.7    13,760  0
+global route (9_groute)    139,078  20,782.2    13,760  0
+detailed route (10_route)  140,400  20,886.3    13,760  0
+final (11_final)           140,401  20,886.3    13,760  1,081,793
+=========================  =======  ==========  ======  =========
+
+The following table gives the growth from the synthesized netlist to the
+final layout by class. A class is found by the master and by the name that
+the flow's steps give their cells (hold*, clkbuf_*, rebuffer*, load_slew*,
+remap*, input* and output*, scan_in_buffer_* and scan_lockup_*, and the ECO
+buffer presetn_input*). A cell that fits no class would count as other, and
+the classes must add up to the final layout.
+
+=========================================  =========  ========  ===============================
+class                                      cells      area um2  added at
+=========================================  =========  ========  ===============================
+synthesized netlist                        111,297    16,219.2  synthesis
+scan swap, DFFHQN to SDFH (26,489 flops)   0          +1,931.0  scan swap
+resizing of 25,678 synthesized cells       0          +100.3    placement and later repair
+synthesized cells removed by repair        -1,032     -101.2    placement (862), clock tree
+                                                                stage (170)
+port buffers                               +334       +25.8     placement
+tie cells, one for each load               +81        +3.5      placement
+repair buffers                             +12,131    +1,069.2  placement (11,914), clock tree
+                                                                and global route stages
+gates rebuilt by setup repair              +185       +19.6     clock tree stage
+scan stitching buffers and lockup latch    +25        +2.4      stitching
+clock tree buffers (no inverters)          +1,017     +232.9    clock tree
+hold buffers                               +16,362    +1,383.6  clock tree stage (12,824),
+                                                                global route (2,216), detailed
+                                                                route (1,322)
+ECO buffer                                 +1         +0.1      ECO
+other                                      0          0
+final layout                               140,401    20,886.3
+taps, not in the cells                     13,760     401.2     taps
+fillers, not in the cells                  1,081,793  30,564.5  final
+=========================================  =========  ========  ===============================
+
+Hold buffers are the largest class, at 11.7% of the final cells. The layout
+will change with later hold and clock work, and the make target gives these
+tables again from the new databases.
+
 12. Power grid and static IR drop
 =================================
 
