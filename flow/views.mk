@@ -7,7 +7,7 @@
 
 VIEW_DIR     := $(BUILD_DIR)/views
 VIEW_DB      := $(BUILD_DIR)/11_final.odb
-VIEW_CORNERS := ss ff
+VIEW_CORNERS := ss ff tt
 FUNC_SDC     := $(addprefix constraints/$(DESIGN).,func.sdc common.sdc ports.sdc scan.sdc)
 
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .sdc .v .gds) \
@@ -30,8 +30,8 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DB) flow/views_lef.tcl flow/settings.tcl $(BUI
 
 # ---------------------------------------------------------------- timing views
 # One session for each corner, with only that corner's libraries read.
-$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB) flow/views.tcl flow/settings.tcl \
-    constraints/$(DESIGN).views.sdc $(FUNC_SDC)
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB) flow/views.tcl flow/views_corner.tcl \
+    flow/settings.tcl constraints/$(DESIGN).views.sdc $(FUNC_SDC)
 	@mkdir -p $(@D) $(LOG_DIR)
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LOG_DIR)/views_$*.log)
 	@grep -E '^(worst slack|PASS|FAIL)' $(LOG_DIR)/views_$*.log

@@ -9,14 +9,11 @@ set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 
 # ---------------------------------------------------------------- kit
-# Only this corner's libraries are read. With both corners in one session
-# the fast view got the slow clock-to-output, which hides hold at the top.
-# The SRAM views exist at one corner only, so both corners read them.
-switch -- $corner {
-  ss      { set corner_libs $slow_libs }
-  ff      { set corner_libs [lmap lib $slow_libs {regsub {_SS_} $lib {_FF_}}] }
-  default { error "views.tcl: no libraries for corner '$corner'" }
-}
+# Only this corner's libraries are read. With several corners in one
+# session the fast view got the slow clock-to-output, which hides hold at
+# the top.
+source [file join [file dirname [info script]] views_corner.tcl]
+set corner_libs [corner_libraries $corner]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
