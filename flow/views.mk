@@ -37,7 +37,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB) flow/views.
 	@grep -E '^(worst slack|PASS|FAIL)' $(LOG_DIR)/views_$*.log
 
 # ---------------------------------------------------------------- constraints
-$(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DB) flow/views_sdc.tcl flow/settings.tcl flow/corners.tcl $(FUNC_SDC)
+$(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DB) flow/views_sdc.tcl flow/views_corner.tcl flow/settings.tcl $(FUNC_SDC)
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(call layout,flow/views_sdc.tcl,$(LOG_DIR)/views_sdc.log)
 
