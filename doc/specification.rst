@@ -557,6 +557,84 @@ the residuals of two adjacent lanes and so needs an even lane count. With the
 attribute pass, a tile at LANES = 2 takes about 92,400 cycles, above the
 65,536 in which the next tile scans in, so the block is built with four lanes.
 
+7.9 Bank accesses per tile
+--------------------------
+
+The schedule fixes how often every macro is read and written in a tile, and
+the testbench counts both at the macro pins. The solver's counts follow from
+section 7.4 item by item, with these rules:
+
+* A row outside its level is not read, because its ghost is the pixel itself.
+* A zero-start pass makes no height reads. Its right-hand-side reads and its
+  writes are those of any relaxation.
+* Idle slots and the waits of section 7.5 access no bank.
+* An item writes each of its rows once. A residual writes each word of
+  f_{l+1} once, after the item with w odd.
+
+The following table gives the accesses of one pass at LANES = 4, listed in
+bank order where the banks differ. Height reads include the coarse heights
+that a correction interpolates. The right-hand side is f_l, read in the
+second cycle, and on level 0 the tile's RHS buffer.
+
+=====  ==========  =====================================  ====================  ===========================
+level  pass        height reads                           right-hand side       writes
+=====  ==========  =====================================  ====================  ===========================
+0      relax       fine 496, 256, 256, 512, 512, 256,     RHS buffer, 256 in    fine, 256 in each
+                   256, 496                               each bank
+0      residual    as the relaxation                      as the relaxation     coarse 4 and 5, 256 in each
+0      correction  fine 256 in each, coarse 0 to 3 496,   none                  fine, 256 in each
+                   512, 512, 496
+1      relax       coarse 0 to 3 248, 256, 256, 248       coarse 4 and 5, 256   coarse 0 to 3, 128 in each
+                                                          in each
+1      residual    as the relaxation                      as the relaxation     coarse 0 to 3, 32 in each
+1      correction  coarse 0 to 3 312, 320, 320, 312       none                  coarse 0 to 3, 128 in each
+2      relax       coarse 0 to 3 60, 64, 64, 60           coarse 0 to 3, 32 in  coarse 0 to 3, 32 in each
+                                                          each
+2      residual    as the relaxation                      as the relaxation     coarse 0 to 3, 8 in each
+2      correction  coarse 0 to 3 76, 80, 80, 76           none                  coarse 0 to 3, 32 in each
+3      relax       coarse 0 to 3 14, 16, 16, 14           coarse 0 to 3, 8 in   coarse 0 to 3, 8 in each
+                                                          each
+3      residual    as the relaxation                      as the relaxation     coarse 0 to 3, 2 in each
+3      correction  coarse 0 to 3 18, 20, 20, 18           none                  coarse 0 to 3, 8 in each
+4      relax       coarse 0 to 3 3, 4, 4, 3               coarse 0 to 3, 2 in   coarse 0 to 3, 2 in each
+                                                          each
+=====  ==========  =====================================  ====================  ===========================
+
+At LANES = 2 the level-0 relaxation and residual read 496 words from fine
+banks 0 and 7 and 512 from the others, and the level-0 correction reads 752,
+768, 768 and 752 from coarse banks 0 to 3. A tile runs the passes of section
+8.3. One level-0 relaxation is a zero start, and so is the first relaxation
+of every visit to levels 1 to 4.
+
+The other units access the macros once for each word that they move. The
+following table gives their accesses in one tile.
+
+===================  ==========================================================
+unit                 accesses per tile
+===================  ==========================================================
+RHS builder          256 writes to each bank of the tile's RHS buffer, and
+                     8,192 writes and 8,128 reads of the line buffer (row 0
+                     reads none)
+height stream        256 reads of each fine bank
+attribute extractor  one read of every word that holds a box pixel, so row r
+                     of the box gives x1 div 8 - x0 div 8 + 1 reads of fine
+                     bank r mod 8
+===================  ==========================================================
+
+The following table gives the totals of one tile at the reset values, with
+four lanes.
+
+===============  ==========================================  ============
+banks            reads                                       writes
+===============  ==========================================  ============
+RHS buffer       7,168 in each bank                          256 in each
+fine 0 to 7      14,688, 8,208, 8,208, 15,120, 15,120,       7,168 in each
+                 8,208, 8,208, 14,688
+coarse 0 to 3    13,404, 14,048, 14,048, 13,404              5,256 in each
+coarse 4 and 5   7,168 in each                               1,024 in each
+line buffer      8,128                                       8,192
+===============  ==========================================  ============
+
 8. Tile flow and sequencing
 ===========================
 
