@@ -1281,12 +1281,250 @@ module culebra_tru_tb;
   endtask
 
   // ====================================================================
+  // Macro accesses against the schedule
+  // ====================================================================
+
+  // The counts come from the probe of tests/bench/access_probe.sv, bound to
+  // the macro models in the project's own access runs (+access_counts). The
+  // sign-off runs leave the probe out, because their testbench must not
+  // reach inside the design.
+  localparam int BANKS         = 31;
+  localparam int RHS_A_BANK    = 0;
+  localparam int FINE_BANK     = 16;
+  localparam int COARSE_BANK   = 24;
+  localparam int LINE_BANK     = 30;
+  localparam int PASS_RELAX    = 0;
+  localparam int PASS_RESIDUAL = 1;
+  localparam int PASS_CORRECT  = 2;
+
+  // Banks 0 to 7 are RHS buffer A, 8 to 15 buffer B, 16 to 23 the fine
+  // heights, 24 to 29 the coarse banks and 30 the line buffer. The probes
+  // note themselves in strings, because a gate-level run fills integers
+  // that have no reset with random values.
+  bit     access_check     = 1'b0;
+  bit     access_counting  = 1'b0;
+  int     access_reads     [BANKS];
+  int     access_writes    [BANKS];
+  string  access_probe     [BANKS];
+  string  access_duplicate = "";
+  string  access_unmapped  = "";
+  longint expected_reads   [BANKS];
+  longint expected_writes  [BANKS];
+  int     access_entry     = 0;
+
+  // Counts restart when rst_n is released; the tiles since then are checked
+  always @(rst_n) begin
+    if (rst_n === 1'b1) begin
+      for (int b = 0; b < BANKS; b++) begin
+        access_reads[b]  = 0;
+        access_writes[b] = 0;
+      end
+      access_entry    = expected_tail;
+      access_counting = 1'b1;
+    end else begin
+      access_counting = 1'b0;
+    end
+  end
+
+  function automatic string bank_name(int bank);
+    if (bank < 8)
+      return $sformatf("RHS buffer A bank %0d", bank);
+    if (bank < 16)
+      return $sformatf("RHS buffer B bank %0d", bank - 8);
+    if (bank < COARSE_BANK)
+      return $sformatf("fine bank %0d", bank - FINE_BANK);
+    if (bank < LINE_BANK)
+      return $sformatf("coarse bank %0d", bank - COARSE_BANK);
+    return "line buffer";
+  endfunction
+
+  function automatic void expect_read(int bank, longint count);
+    expected_reads[bank] += count;
+  endfunction
+
+  function automatic void expect_write(int bank, longint count);
+    expected_writes[bank] += count;
+  endfunction
+
+  // Coarse bank of row r of f_l
+  function automatic int field_bank(int level, int row);
+    if (level == 1)
+      return 4 + row % 2;
+    if (level == 2)
+      return row % 4;
+    return (row + 2) % 4;
+  endfunction
+
+  // Accesses of a number of like passes, item by item, from the bank use
+  // of each slot. Rows outside the level are not read.
+  function automatic void expect_passes(int level, int kind, bit zero_start, longint copies, int rhs_base);
+    int size;
+    int words;
+    int groups;
+    int first;
+
+    if (copies == 0)
+      return;
+    size   = 128 >> level;
+    words  = 16 >> level;
+    groups = (level == 0) ? 128 / lanes : size / 2;
+    for (int g = 0; g < groups; g++) begin
+      for (int w = 0; w < words; w++) begin
+        if (level == 0) begin
+          first = lanes * g;
+          if (kind == PASS_CORRECT) begin
+            for (int r = first; r < first + lanes; r++) begin
+              expect_read(FINE_BANK + r % 8, copies);
+              expect_write(FINE_BANK + r % 8, copies);
+            end
+            for (int r = first / 2 - 1; r <= first / 2 + lanes / 2; r++)
+              if (r >= 0 && r < 64)
+                expect_read(COARSE_BANK + r % 4, copies);
+          end else begin
+            if (!zero_start)
+              for (int r = first - 1; r <= first + lanes; r++)
+                if (r >= 0 && r < 128)
+                  expect_read(FINE_BANK + r % 8, copies);
+            for (int r = first; r < first + lanes; r++) begin
+              expect_read(rhs_base + r % 8, copies);
+              if (kind == PASS_RELAX)
+                expect_write(FINE_BANK + r % 8, copies);
+            end
+            if (kind == PASS_RESIDUAL && w % 2 == 1)
+              for (int j = 0; j < lanes / 2; j++)
+                expect_write(COARSE_BANK + field_bank(1, first / 2 + j), copies);
+          end
+        end else begin
+          first = 2 * g;
+          if (kind == PASS_CORRECT) begin
+            for (int r = g - 1; r <= g + 1; r++)
+              if (r >= 0 && r < size / 2)
+                expect_read(COARSE_BANK + r % 4, copies);
+            for (int r = first; r < first + 2; r++) begin
+              expect_read(COARSE_BANK + r % 4, copies);
+              expect_write(COARSE_BANK + r % 4, copies);
+            end
+          end else begin
+            if (!zero_start)
+              for (int r = first - 1; r <= first + 2; r++)
+                if (r >= 0 && r < size)
+                  expect_read(COARSE_BANK + r % 4, copies);
+            for (int r = first; r < first + 2; r++) begin
+              expect_read(COARSE_BANK + field_bank(level, r), copies);
+              if (kind == PASS_RELAX)
+                expect_write(COARSE_BANK + r % 4, copies);
+            end
+            if (kind == PASS_RESIDUAL && w % 2 == 1)
+              expect_write(COARSE_BANK + field_bank(level + 1, g), copies);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Every access of one tile: its fill, its solve and its output
+  function automatic void expect_tile(int tile, int buffer);
+    logic [31:0] solve_value;
+    logic [31:0] box_value;
+    int          vcycles;
+    int          pre;
+    int          post;
+    int          bottom;
+    int          sweeps;
+    int          rhs_base;
+    int          x0;
+    int          x1;
+    int          y0;
+    int          y1;
+
+    solve_value = config_value(tile_config[tile], 7);
+    box_value   = config_value(tile_config[tile], 6);
+    vcycles     = config_vcycles(tile_config[tile]);
+    pre         = (solve_value[6:4] == 0) ? 1 : int'(solve_value[6:4]);
+    post        = int'(solve_value[10:8]);
+    bottom      = (solve_value[21:16] == 0) ? 1 : int'(solve_value[21:16]);
+    sweeps      = 2 * (pre + post);
+    rhs_base    = RHS_A_BANK + 8 * buffer;
+
+    // Fill
+    for (int b = 0; b < 8; b++)
+      expect_write(rhs_base + b, 256);
+    expect_write(LINE_BANK, 128 * 64);
+    expect_read(LINE_BANK, 127 * 64);
+
+    // Solve
+    expect_passes(0, PASS_RELAX, 1'b1, 1, rhs_base);
+    expect_passes(0, PASS_RELAX, 1'b0, vcycles * sweeps - 1, rhs_base);
+    expect_passes(0, PASS_RESIDUAL, 1'b0, vcycles, rhs_base);
+    expect_passes(0, PASS_CORRECT, 1'b0, vcycles, rhs_base);
+    for (int level = 1; level < 4; level++) begin
+      expect_passes(level, PASS_RELAX, 1'b1, vcycles, rhs_base);
+      expect_passes(level, PASS_RELAX, 1'b0, vcycles * (sweeps - 1), rhs_base);
+      expect_passes(level, PASS_RESIDUAL, 1'b0, vcycles, rhs_base);
+      expect_passes(level, PASS_CORRECT, 1'b0, vcycles, rhs_base);
+    end
+    expect_passes(4, PASS_RELAX, 1'b1, vcycles, rhs_base);
+    expect_passes(4, PASS_RELAX, 1'b0, vcycles * (2 * bottom - 1), rhs_base);
+
+    // Height stream and box readback
+    x0 = int'(box_value[6:0]);
+    y0 = int'(box_value[14:8]);
+    x1 = int'(box_value[22:16]);
+    y1 = int'(box_value[30:24]);
+    if (x0 > x1) begin
+      x0 = int'(box_value[22:16]);
+      x1 = int'(box_value[6:0]);
+    end
+    if (y0 > y1) begin
+      y0 = int'(box_value[30:24]);
+      y1 = int'(box_value[14:8]);
+    end
+    for (int b = 0; b < 8; b++)
+      expect_read(FINE_BANK + b, 256);
+    for (int r = y0; r <= y1; r++)
+      expect_read(FINE_BANK + r % 8, (x1 >> 3) - (x0 >> 3) + 1);
+  endfunction
+
+  // Every bank, reads and writes apart, against the tiles since the last
+  // rst_n release
+  task automatic check_accesses();
+    int tiles;
+
+    for (int b = 0; b < BANKS; b++) begin
+      expected_reads[b]  = 0;
+      expected_writes[b] = 0;
+      if (access_probe[b] == "")
+        report($sformatf("macro accesses: no macro found for %s", bank_name(b)));
+    end
+    if (access_duplicate != "")
+      report($sformatf("macro accesses: %s is a second macro of its bank", access_duplicate));
+    if (access_unmapped != "")
+      report($sformatf("macro accesses: %s is outside the bank map", access_unmapped));
+
+    tiles = expected_tail - access_entry;
+    for (int e = access_entry; e < expected_tail; e++)
+      expect_tile(expected_tile[e], (e - access_entry) % 2);
+
+    for (int b = 0; b < BANKS; b++) begin
+      if (longint'(access_reads[b]) != expected_reads[b])
+        report($sformatf("macro accesses: %s read %0d times in %0d tiles, the schedule gives %0d",
+                         bank_name(b), access_reads[b], tiles, expected_reads[b]));
+      if (longint'(access_writes[b]) != expected_writes[b])
+        report($sformatf("macro accesses: %s written %0d times in %0d tiles, the schedule gives %0d",
+                         bank_name(b), access_writes[b], tiles, expected_writes[b]));
+    end
+    $display("macro accesses checked on %0d banks, %0d tiles since rst_n", BANKS, tiles);
+  endtask
+
+  // ====================================================================
   // Main sequence
   // ====================================================================
 
   initial begin
     logic [31:0] build;
 
+    access_counting = 1'b0;
+    access_check    = $test$plusargs("access_counts");
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
@@ -1372,6 +1610,8 @@ module culebra_tru_tb;
       @(posedge clk);
     if (height_head != expected_tail || record_head != expected_tail)
       report($sformatf("%0d tiles still owed at the end", expected_tail - record_head));
+    if (access_check)
+      check_accesses();
     $display("FIGURE cycles %0d", cycle);
     $display("%0d records and %0d height words checked, %0d errors", records_total, words_total, errors);
     if (errors != 0) begin
