@@ -324,3 +324,5 @@ signoff: final gds views_handoff
 	  $(MAKE) -k own_checks; own=$$?; \
 	  echo "sign-off exit $$status, own checks exit $$own"; \
 	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+include tests/bench/bench.mk
