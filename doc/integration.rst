@@ -84,43 +84,45 @@ COMMIT writes. The register map is in the interface specification, section 3.
 4. Hand-off views
 =================
 
-The hand-off views are written from the routed database by ``make
-views_handoff`` into the ``views`` folder of the build. A manifest in the same
-folder (``README.txt``) gives each file's size and the commit that it was built
-from. The views are not signed off yet, and every item that the sign-off run
+The hand-off views are written from the final routed database by ``make
+views_handoff`` into the ``views`` folder of the build. The same target writes
+``MANIFEST`` into that folder, which names the commit and the database that the
+views were built from and gives each file's size and sha256. The views are not
+committed. They are not signed off yet, and every item that the sign-off run
 still lists as open applies to them too.
 
 The following table lists the views.
 
-====================  ================================  ======  ===============================
-file                  content                           corner  how made
-====================  ================================  ======  ===============================
-culebra_tru.lef       abstract with pins and            --      abstract writer of the layout
-                      obstructions                              tool, M6 and M7 redrawn
-                                                                (section 4.2)
-culebra_tru_ss.lib    timing model of the block         ss      timing model writer, session
-                                                                with the ss libraries only
-culebra_tru_ff.lib    timing model of the block         ff      timing model writer, session
-                                                                with the ff libraries only
-culebra_tru_ss.spef   parasitics of every net           ss      extraction with the kit's rules
-culebra_tru_ff.spef   parasitics of every net           ff      extraction with the kit's rules
-culebra_tru.sdc       func constraints with the port    ss, ff  func and scan SDC as read on
-                      budgets                                   the routed database, written
-                                                                back
-culebra_tru.v         routed netlist without fillers    --      copy of the flow's netlist
+====================  ================================  ==========  ===============================
+file                  content                           corner      how made
+====================  ================================  ==========  ===============================
+culebra_tru.lef       abstract with pins and            --          abstract writer of the layout
+                      obstructions                                  tool, M6 and M7 redrawn
+                                                                    (section 4.2)
+culebra_tru_ss.lib    timing model of the block         ss          timing model writer, session
+                                                                    with the ss libraries only
+culebra_tru_tt.lib    timing model of the block         tt          as above, tt libraries only
+culebra_tru_ff.lib    timing model of the block         ff          as above, ff libraries only
+culebra_tru_ss.spef   parasitics of every net           ss          extraction with the kit's rules
+culebra_tru_tt.spef   parasitics of every net           tt          extraction with the kit's rules
+culebra_tru_ff.spef   parasitics of every net           ff          extraction with the kit's rules
+culebra_tru.sdc       func constraints with the port    ss, tt, ff  func and scan SDC as read on
+                      budgets                                       the routed database, written
+                                                                    back (section 4.3)
+culebra_tru.v         routed netlist without fillers    --          copy of the flow's netlist
                       and taps
-culebra_tru.gds       layout with the kit cells merged  --      copy of the flow's GDS
-====================  ================================  ======  ===============================
+culebra_tru.gds       layout with the kit cells merged  --          copy of the flow's GDS
+====================  ================================  ==========  ===============================
 
 4.1 Timing views
 ----------------
 
-Each timing view was written in a layout session of its own, in which only the
-libraries of its corner were loaded and the parasitics were extracted. With
+Each timing view is written in a layout session of its own, in which only the
+libraries of its corner are loaded and the parasitics are extracted. With
 both corners loaded in one session, the fast view took the minimum clk period
 of the slow corner (703 ps in place of 471 ps), and a view mixed in this way
 can also carry the slow clock-to-output, which hides hold misses at the top.
-The SRAM views exist at the typical corner only and are read at both corners,
+The SRAM views exist at the typical corner only and are read at every corner,
 so arcs through an SRAM are estimates.
 
 The views hold func mode, with scan_en and scan_mode held low. They are written
@@ -131,8 +133,19 @@ its own drivers. The timing model leaves out exceptions given with -to or
 path from a port ends at them, so the arcs do not change. Each view is read
 back in its session, and its pins must match the signal ports of the block.
 
-The kit has one set of extraction rules. The two SPEF files therefore hold the
-same resistances and capacitances, and only their node numbering differs.
+The setup and hold arcs of the inputs carry the block's derates. The
+clock-to-output arcs and the clock insertion delay carry none, so the top must
+apply the sign-off derates (0.95 early, 1.05 late) to the view's delay arcs as
+it does to every cell. With them, the view gives the block's own timing within
+the figures of section 4.5.
+
+rst_n and presetn have no port budget. The block bounds their paths to 714 ps
+without clock latency, which a Liberty arc can't hold, so the top must give
+both resets the same bound and must not time them against the view's setup
+arcs.
+
+The kit has one set of extraction rules. The three SPEF files therefore hold
+the same resistances and capacitances, and only their node numbering differs.
 
 4.2 Abstract and layout
 -----------------------
@@ -148,10 +161,158 @@ chip bus of minimum width can run on it. The strips carry a DESIGNRULEWIDTH of
 wires. Wider block shapes keep the wide spacing to the reserved tracks, which
 the reserved-track rule check verifies on the routed database.
 
-The abstract is read back in the layout tool, and the target fails unless it
-has the size of the block, every port as a pin with a shape, obstructions on M1
-to M7, and every reserved M6 and M7 track open. The fakeram macros have no layout in the kit, so their
-cells in the GDS are empty and the chip must place the SRAM layout.
+The abstract check of section 4.4 runs as part of ``make views_handoff``, so
+that no abstract with a closed reserved track is handed over. The fakeram
+macros have no layout in the kit, so their cells in the GDS are empty and the
+chip must place the SRAM layout (section 11).
+
+4.3 Constraints
+---------------
+
+The SDC is the func and scan SDC as read on the routed database with the ss,
+tt and ff libraries loaded together, written back by the layout tool. It holds
+SDC commands only and needs neither the flow nor the sign-off command's
+helper. Each port delay counts from the clk or pclk pin of the register given
+by -reference_pin, the one nearest the mean clock arrival at the three corners
+together. Sign-off's func mode picks its own register at each corner, so a
+port slack from the view SDC can differ from sign-off's by the distance of
+the view's register from the mean of that corner.
+
+The writer names the slow library in every set_driving_cell, which a session
+with the ff or tt libraries alone can't read (error STA-0115 on the SDC of the
+earlier flow). The driving cells are therefore written with the cell name
+alone, which binds to the library of the corner that is read, as in the func
+SDC.
+
+4.4 Checks of the views
+-----------------------
+
+``make views_check`` runs four checks on the views folder, each reading the
+views as the top reads them, and fails after them if any failed. A check that
+can't read its input fails. ``make views_check_bad`` runs each check on a bad
+input written from the views by a script in tests/cases, and passes only where
+the check fails for the reason that the input was made for.
+
+The following table lists the checks.
+
+======================  ===============================================  ==========================================
+target                  what is read and held against what               bad input
+======================  ===============================================  ==========================================
+``views_check_lib``     each corner's view in a netlist of its own,      late clock-to-output of hgt_tvalid 20 ps
+                        clocks propagated and the sign-off derates set,  longer at ss; exactly its two late arcs
+                        against the routed block in a session with       fail
+                        that corner's libraries, the view constraints
+                        and the view's SPEF. Every setup, hold and
+                        clock-to-output arc of every port, rise and
+                        fall, must agree within 2% or 3 ps, whichever
+                        is larger, and so must each clock's insertion
+                        delay and minimum period.
+``views_check_lef``     the abstract, read as a library cell, against    det_valid moved to M5 and an M7
+                        the die and ports of the routed database and     obstruction over reserved M7 track 400
+                        the pin plan of the specification (section       (x = 25.616 um); exactly those two items
+                        11.4). Size, pin edges, layers, order and        fail
+                        pitch, clock pins on M7 tracks of index 2
+                        modulo 4, supply pins on M9, obstructions on
+                        M1 to M7 and every reserved M6 and M7 track
+                        open.
+``views_check_sdc``     the SDC for SDC commands alone, then read at     the SDC sourcing the sign-off helper,
+                        each corner on the view netlist and SPEF,        naming a register that does not exist and
+                        where every warning of an unmatched object       raising the clk setup uncertainty to
+                        fails. Its worst slacks, by path group and by    40 ps; each of the three is reported
+                        port group, must lie within 2 ps of those of
+                        the func and scan SDC read the same way.
+``views_check_files``   every view against its sha256 in MANIFEST, the   the netlist with the apb_prdata[0]
+                        netlist against the flow's netlist and the one   buffer turned into an inverter and the
+                        that ``make equiv_routed`` proved (scan_out      GDS cut to its first megabyte, with a
+                        taken off), and the GDS against the file that    MANIFEST written for both
+                        the sign-off configuration names in [files]
+======================  ===============================================  ==========================================
+
+``views_check_files`` reads the result of ``make equiv_routed`` and does not
+run the proof, so the proof must have run on the same netlist first.
+
+4.5 Results
+-----------
+
+The checks ran on a copy of the final database of commit cfacc4e (the layout
+of S3), in a build folder of its own, with the views written from it by the
+current flow. All four checks passed, and all four bad inputs failed as
+intended. The figures of this section come from that run. Paths through an
+SRAM rest on its typical model, so their figures are estimates.
+
+The following table gives, for each port group, the largest difference
+between an arc of the view and the same arc of the routed block, in ps. Each
+group's inputs count their setup and hold arcs and its outputs their early and
+late clock-to-output, rise and fall, 1,536 arcs at each corner. The reset
+group has no arc in either session (section 4.1).
+
+=========  =====  =====  =====  ==============================
+group      ss     tt     ff     largest of the three
+=========  =====  =====  =====  ==============================
+detector   0.84   1.42   2.78   det_valid hold, fall (ff)
+heights    0.90   0.46   0.48   hgt_tlast late, fall (ss)
+records    0.88   0.52   0.50   att_data[63] late, rise (ss)
+apb        0.79   0.59   0.44   apb_prdata[5] late, rise (ss)
+scan       1.13   0.63   0.62   scan_out[22] late, rise (ss)
+=========  =====  =====  =====  ==============================
+
+The falling hold arc of det_valid at ff is 136.94 ps in the block, so its
+limit is 3 ps, and it passes with 0.22 ps to spare.
+
+The following table gives the insertion delay that each view carries, from
+the clock pin to the earliest and latest register and macro clock pin, rise
+edge, in ps and without derates. The top balances its tree against these
+figures. They are taken without the driving cell that the func constraints
+put at each clock pin, which adds 12.5 ps (clk) and 30.1 ps (pclk) to the
+latest arrival at ss, so they lie below the figures of section 7. With the
+derates applied, each equals the block's own latency within 0.01 ps.
+
+=====  ======  ========  ========  ==================
+clock  corner  earliest  latest    minimum period
+=====  ======  ========  ========  ==================
+clk    ss      268.13    310.41    703.27
+clk    tt      203.69    238.16    526.91
+clk    ff      165.92    197.99    471.28
+pclk   ss      108.20    121.04    988.86
+pclk   tt      86.39     95.90     677.90
+pclk   ff      73.72     81.84     500.66
+=====  ======  ========  ========  ==================
+
+The minimum period of each view equals to 0.01 ps the one that the block's
+register-to-register paths give, uncertainty included.
+
+The abstract passed all 16 items. It measures 347.004 x 289.980 um like the
+die, holds 393 pins for the 393 ports in the five rows of the pin plan, with
+clk on M7 track 2710 and pclk on track 2870, and VDD and VSS on M9. Its
+162,497 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
+all 1,356 reserved M7 tracks are open.
+
+The SDC holds 1,206 commands, all of SDC, and reads with no warning at any
+corner. The following table gives the worst slacks that it gives on the view
+netlist and SPEF, and the largest difference from the func and scan SDC over
+every path group and port group, in ps.
+
+======  ===========  ==========  ============  ===========  ==================================
+corner  clk setup    clk hold    pclk setup    pclk hold    largest difference from func
+======  ===========  ==========  ============  ===========  ==================================
+ss      10.73        21.90       4,856.04      33.38        -0.28 (pclk setup, APB inputs)
+tt      109.70       12.58       5,214.54      18.88        +1.18 (clk setup, height outputs)
+ff      156.12       7.87        5,411.04      10.79        +0.89 (clk setup, height outputs)
+======  ===========  ==========  ============  ===========  ==================================
+
+The worst clk setup slack at ss and the worst hold slack of each clock at
+every corner are those of internal paths and equal the func figures. The
+differences lie at the ports. They come from the reference registers of
+section 4.3 (u_sequencer.cfg_a[43] for clk, u_apb_regs.held_config[24] for
+pclk), where sign-off picks a register of its own at each corner. At tt and ff
+the worst port slacks read up to 1.18 ps better with the view SDC than in
+sign-off's func mode.
+
+The view netlist and the flow's netlist have the same sha256
+(6df210d9e677...), the routed equivalence proved that netlist with scan_out
+taken off (verdict EQUIVALENT, exit 0, run in the same folder), and the view
+GDS has the sha256 of the GDS that the sign-off configuration names
+(324811ff3ca2...).
 
 5. Placement
 ============
