@@ -50,6 +50,10 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
+# Chains in order of the tree's leaves
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 set handle [open $build_dir/cts_tree.rpt w]
 puts $handle [format "trunk_nets       %8d" $trunk_nets]
 report_clock_figures clk {ss ff} $handle
@@ -62,7 +66,9 @@ report_cts -out_file $build_dir/cts_buffers.rpt
 set hold_margin 5
 
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

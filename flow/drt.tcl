@@ -26,9 +26,11 @@ set handle [open $build_dir/route_first.rpt w]
 report_stage_slack $handle
 close $handle
 
+unset_dont_use $hold_cells
 repair_routed_timing -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $extraction_rules] \
   -route_args [list -output_drc $build_dir/route_violations.rpt]
+set_dont_use $hold_cells
 check_wiring
 
 # The database is written ahead of the last extraction, which would drop

@@ -80,3 +80,8 @@ set scan_flop_map {
 # ---------------------------------------------------------------- placement
 set place_density   0.70
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+
+# ---------------------------------------------------------------- hold repair
+# The kit's delay cells fall under the *xp* pattern above. Hold repair
+# alone may use them, since one of them replaces two to four buffers.
+set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -118,3 +118,16 @@ size_account: $(addprefix $(BUILD_DIR)/,$(SIZE_STAGES)) scripts/size_account.tcl
 	done
 	@SIZE_REPORT=$(BUILD_DIR)/size_account.rpt $(call layout,scripts/size_account.tcl,$(LOG_DIR)/size_account.log)
 	@cat $(BUILD_DIR)/size_account.rpt
+
+# ---------------------------------------------------------------- hold account
+# Hold buffers by the endpoint class they serve, and with HOLD_NEED=1 the
+# hold misses left once they are taken out again, by corner. ACCOUNT_DB
+# names another stage.
+.PHONY: hold_account
+ACCOUNT_DB ?= $(BUILD_DIR)/10_eco.odb
+
+hold_account: $(ACCOUNT_DB) scripts/hold_account.tcl
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(ACCOUNT_DB) $(LAYOUT) -log $(LOG_DIR)/hold_account.log scripts/hold_account.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/hold_account.log; exit 1; }
+	@cat $(BUILD_DIR)/hold_account.rpt
