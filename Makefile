@@ -211,15 +211,12 @@ include tools/scan.mk
 
 SCAN_DIR := $(BUILD_DIR)/scan
 
-$(BUILD_DIR)/7_stitch.v: $(BUILD_DIR)/7_stitch.odb scripts/scan_netlist.tcl
-	@mkdir -p $(LOG_DIR)
-	SCAN_NETLIST=$@ $(LAYOUT) -log $(LOG_DIR)/scan_netlist.log scripts/scan_netlist.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/scan_netlist.log; exit 1; }
-
+# The chains are put in order once more during the clock tree stage, so
+# the shift simulation reads the final netlist, hold buffers included.
 # The simulation holds only the flops, the lockup latch, the clock gates
 # and the buffers and inverters of the shift path, cut from the netlist.
-scan_shift: $(BUILD_DIR)/7_stitch.v scripts/scan_cut.tcl
-	@mkdir -p $(SCAN_DIR)
+scan_shift: $(BUILD_DIR)/final.v scripts/scan_cut.tcl
+	@mkdir -p $(SCAN_DIR) $(LOG_DIR)
 	tclsh scripts/scan_cut.tcl $< $(BUILD_DIR)/scan_chains.txt $(SCAN_DIR)/chains.v \
 	  $(SCAN_DIR)/lengths.hex > $(LOG_DIR)/scan_cut.log
 	@$(call shift_simulation,$(SCAN_DIR)/chains.v,$(SCAN_DIR)/lengths.hex,$(LOG_DIR)/scan_shift.log) \
@@ -228,7 +225,7 @@ scan_shift: $(BUILD_DIR)/7_stitch.v scripts/scan_cut.tcl
 
 # Shows the shift simulation failing on chain 7 with one SI tied back to
 # its own flop; the target succeeds only if exactly that chain fails.
-scan_shift_bad: $(BUILD_DIR)/7_stitch.odb scripts/scan_cut.tcl
+scan_shift_bad: $(BUILD_DIR)/11_final.odb scripts/scan_cut.tcl
 	@mkdir -p $(SCAN_DIR) $(LOG_DIR)
 	SCAN_CASE=tests/cases/scan_broken_chain.tcl SCAN_NETLIST=$(SCAN_DIR)/broken.v \
 	  $(LAYOUT) -log $(LOG_DIR)/scan_netlist_bad.log scripts/scan_netlist.tcl \
@@ -247,7 +244,7 @@ scan_shift_bad: $(BUILD_DIR)/7_stitch.odb scripts/scan_cut.tcl
 ROUTE_FLOW := flow/corners.tcl flow/clock_figures.tcl flow/stage_report.tcl
 STAGE_SDC  := $(SDC_FILES) constraints/$(DESIGN).scan.sdc
 
-$(eval $(call stage,cts,8_cts.odb,flow/cts.tcl,$(BUILD_DIR)/7_stitch.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
+$(eval $(call stage,cts,8_cts.odb,flow/cts.tcl,$(BUILD_DIR)/7_stitch.odb flow/scan_reorder.tcl $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,groute,9_groute.odb,flow/grt.tcl,$(BUILD_DIR)/8_cts.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,route,10_route.odb,flow/drt.tcl,$(BUILD_DIR)/9_groute.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,eco,10_eco.odb,flow/eco.tcl,$(BUILD_DIR)/10_route.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
@@ -315,12 +312,13 @@ include flow/views.mk
 .PHONY: signoff own_checks
 
 SIGNOFF_CORES ?= 4
+SIGNOFF_ARGS  ?=
 
 own_checks: check_floorplan check_outline check_rules check_clock check_vt_share \
-            scan_shift equiv equiv_routed reset_x
+            scan_shift equiv equiv_routed reset_x bench_access views_check
 
 signoff: final gds views_handoff
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) -k own_checks; own=$$?; \
 	  echo "sign-off exit $$status, own checks exit $$own"; \
 	  [ $$status -eq 0 ] && [ $$own -eq 0 ]

@@ -16,6 +16,7 @@ set kinds {
   BUF*  {buffer       {A}}
   HB*   {buffer       {A}}
   INV*  {inverter     {A}}
+  CKINV* {inverter    {A}}
 }
 set output_pins {Y Q QN GCLK CON SN H L}
 
