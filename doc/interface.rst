@@ -42,7 +42,7 @@ apb_prdata          out    32      pclk   read data
 apb_pready          out    1       pclk   always 1
 apb_pslverr         out    1       pclk   unmapped address
 scan_en             in     1       --     scan shift enable, 0 in function
-scan_mode           in     1       --     scan test mode, 0 in function
+scan_mode           in     1       --     test-mode pin, read by no logic
 scan_in             in     24      --     scan chain inputs
 scan_out            out    24      --     scan chain outputs
 ==================  =====  ======  =====  ====================================

@@ -1463,6 +1463,11 @@ to one clock domain, but may pass once from clk to pclk flops through a lockup
 latch. No chain ends on the first stage of a synchronizer. scan_en has its own
 buffer tree.
 
+scan_mode is read by no logic. Shift is selected by scan_en alone, which also
+drives the test enable of the four unit clock gates, so that every gated
+clock runs while the chains shift. The port is kept for the chip's test-mode
+pin, and the constraints hold it at 0 in func and at 1 in shift.
+
 The six asynchronous flops of the three reset synchronizers (u_rst_sync,
 u_clk_reset_sync and u_presetn_sync, two stages each) have no scan twin in the
 kit, because no scan flop has an asynchronous reset. They stay out of the

@@ -68,7 +68,7 @@ reason = "lockup latch where scan chain 13 passes from clk to pclk flops; transp
 [[allow]]
 what   = "unread_input"
 names  = ["scan_mode"]
-reason = "no logic depends on test mode yet; the port is kept for the tester interface"
+reason = "scan_mode is read by no logic; shift is selected by scan_en alone, and the port is kept for the chip's test-mode pin"
 
 # ---------------------------------------------------------------- retimed
 # Synthesis moves part of the carry-save addition across the lane's first
