@@ -880,6 +880,14 @@ BUFx16f to BUFx4f buffers and a skew bound of 40 ps, and every net behind a
 clock gate is handed to it. The trunk rule is then put on every trunk net
 (166 on the current layout), and the router holds them to M6 and M7.
 
+Hold is repaired after the tree at both corners with a 5 ps margin, and once
+more on the extracted routes with 3 ps. The kit's delay cells (HB1xp67 to
+HB4xp67) are barred from every other step but serve these repairs, and the
+scan chains are put in order of the built tree ahead of them (section 14.1).
+Of the 4,924 delay cells and buffers that the repair adds, 4,184 serve SRAM
+inputs, since the SRAM view asks for 50 ps of hold at every corner
+(runs/hold-buffers.rst).
+
 The plan also asked for a trunk drawn by script down to the centre of the
 street and a spine along it, with its buffers placed by script. That was not
 built. The tree builder's tree meets the insertion and skew targets of
@@ -1057,7 +1065,7 @@ Placement is timing driven at a target density of 0.70, with one empty site
 on each side of the padded masters (section 13). Each port gets a buffer, and
 design repair fixes slew, capacitance and fanout before legalization.
 
-The following table gives the placed design of the current netlist at SS,
+The following table gives the placed design of commit a627187 at SS,
 0.63 V, 100 C, with ideal clocks, 25 ps setup uncertainty and the 5% derates
 of the constraints. Slack figures rest on the typical-only SRAM model and are
 estimates.
@@ -1065,11 +1073,11 @@ estimates.
 ======================  ===========  ========================================
 quantity                value        note
 ======================  ===========  ========================================
-placed cells            136,507      taps, port buffers and repair included
-cell area               19,325 um2   scan flops included
+placed cells            136,524      taps, port buffers and repair included
+cell area               19,326 um2   scan flops included
 utilization             63.2%        cells, taps and macros over the core
-setup WNS (clk)         -13.2 ps     u_restrict part_sum, run placed-timing
-setup TNS               -0.050 ns
+setup WNS (clk)         -41.6 ps     stage-1 sums of lane 1
+setup TNS               -0.421 ns
 ======================  ===========  ========================================
 
 11.6 Floorplan check
@@ -1095,13 +1103,14 @@ east edge, and passes only if the check fails.
 11.7 Size
 ---------
 
-At LANES = 4 the block holds about 111,000 synthesized cells and 140,000
+At LANES = 4 the block holds about 111,000 synthesized cells and 129,000
 routed cells, besides its 31 macros. The requirements estimated 80,000
 instances, which was low on two counts. The solver alone takes 60,449
 synthesized cells (54% of the netlist), 29,545 of them in its four lanes, and
-the layout adds 26% to the synthesized count, most of it hold and repair
-buffers. The figures of this section are those of the final database of the
-third whole sign-off run (the layout of commit e8a813c). ``make size_account``
+the layout adds 16% to the synthesized count, most of it repair and hold
+buffers. The planned size is therefore about 111,000 synthesized and 130,000
+routed cells. The figures of this section are those of the final database
+of commit a627187. ``make size_account``
 (scripts/size_account.tcl) measures them again from the netlist and stage
 databases of the build and writes build/culebra_tru/size_account.rpt.
 
@@ -1154,10 +1163,10 @@ stage                      cells    area um2    taps    fillers
 synthesis (1_synth.v)      111,297  16,219.2    0       0
 scan swap (5_scan)         111,297  18,150.2    13,760  0
 placement (6_place)        122,764  18,924.8    13,760  0
-clock tree (8_cts)         136,678  20,494.7    13,760  0
-global route (9_groute)    139,078  20,782.2    13,760  0
-detailed route (10_route)  140,400  20,886.3    13,760  0
-final (11_final)           140,401  20,886.3    13,760  1,081,793
+clock tree (8_cts)         128,576  19,807.0    13,760  0
+global route (9_groute)    129,176  19,950.5    13,760  0
+detailed route (10_route)  129,176  19,950.5    13,760  0
+final (11_final)           129,177  19,950.6    13,760  1,112,111
 =========================  =======  ==========  ======  =========
 
 The following table gives the growth from the synthesized netlist to the
@@ -1172,29 +1181,31 @@ class                                      cells      area um2  added at
 =========================================  =========  ========  ===============================
 synthesized netlist                        111,297    16,219.2  synthesis
 scan swap, DFFHQN to SDFH (26,489 flops)   0          +1,931.0  scan swap
-resizing of 25,678 synthesized cells       0          +100.3    placement and later repair
-synthesized cells removed by repair        -1,032     -101.2    placement (862), clock tree
-                                                                stage (170)
-port buffers                               +334       +25.8     placement
-tie cells, one for each load               +81        +3.5      placement
-repair buffers                             +12,131    +1,069.2  placement (11,914), clock tree
+resizing of 26,208 synthesized cells       0          +113.7    placement and later repair
+synthesized cells removed by repair        -1,198     -119.1    placement (862), clock tree
                                                                 and global route stages
-gates rebuilt by setup repair              +185       +19.6     clock tree stage
+port buffers                               +334       +25.9     placement
+tie cells, one for each load               +81        +3.5      placement
+repair buffers                             +12,194    +1,083.4  placement (11,914), clock tree
+                                                                and global route stages
+gates rebuilt by setup repair              +502       +55.9     clock tree and global route
+                                                                stages
 scan stitching buffers and lockup latch    +25        +2.4      stitching
 clock tree buffers (no inverters)          +1,017     +232.9    clock tree
-hold buffers                               +16,362    +1,383.6  clock tree stage (12,824),
-                                                                global route (2,216), detailed
-                                                                route (1,322)
+hold buffers                               +4,924     +401.6    clock tree stage (4,557),
+                                                                global route (367)
 ECO buffer                                 +1         +0.1      ECO
 other                                      0          0
-final layout                               140,401    20,886.3
+final layout                               129,177    19,950.6
 taps, not in the cells                     13,760     401.2     taps
-fillers, not in the cells                  1,081,793  30,564.5  final
+fillers, not in the cells                  1,112,111  31,500.3  final
 =========================================  =========  ========  ===============================
 
-Hold buffers are the largest class, at 11.7% of the final cells. The layout
-will change with later hold and clock work, and the make target gives these
-tables again from the new databases.
+Repair buffers are the largest class, at 9.4% of the final cells. Hold
+buffers fell from 16,362 to 4,924 once the delay cells were freed for hold
+repair and the chains were put in order of the clock tree (section 14.1 and
+runs/hold-buffers.rst). Most of those left serve the SRAM inputs, whose
+typical-only view asks for 50 ps of hold at every corner.
 
 12. Power grid and static IR drop
 =================================
@@ -1363,26 +1374,32 @@ reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
 
 ``make check_rules`` runs the three checks on the final database, and each
 must read zero. The following table gives the checks, their bad inputs and
-their figures on the routed design of commit cfacc4e, which is the database
-of the third whole sign-off run and the layout of commit e8a813c.
+their figures on the final layout of commit a627187.
 
 =================================  =====================================  ============================
 check                              bad input (must fail)                  figure
 =================================  =====================================  ============================
-scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,607 padded cells
-scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        3.1 um and 34 vias below
-                                                                          M6 on 15 of 166 nets
-                                   a wire one minimum spacing beside a    24 of 9,980 trunk shapes on
-                                   trunk on M6                            M6 and M7 under 0.064 um,
-                                                                          0.032 um at the least
-scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,401,714 shapes
+scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,750 padded cells
+scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        3.245 um and 41 vias below
+                                                                          M6 on 16 of 166 nets
+                                   a wire one minimum spacing beside a    13 of 5,860 trunk shapes on
+                                   trunk on M6                            M6 and 6 of 4,023 on M7
+                                                                          under 0.064 um, 0.032 um at
+                                                                          the least
+scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,396,994 shapes
 =================================  =====================================  ============================
 
 The trunk check takes every clock net that drives a buffer or inverter as a
 trunk, and counts wire below M6 except within 0.2 um of one of the net's pins,
-which is the via stack at the pin. Every piece it still counts is a jog of
-0.2 to 0.44 um on M2 to M5 beside the input or output pin of a clock buffer,
-which the router draws to reach the pin. The miss is open.
+which is the via stack at the pin. The pieces it still counts are of two
+kinds. Most are steps of one M6 track, which the router makes through M5 and
+0.1 um of M4, because a trunk one track from a supply stack pad or a signal
+wire must leave its track, and two V6 cuts one M6 pitch apart at the same x
+break the cut spacing. The others are landings 0.25 to 0.45 um from a clock
+buffer pin, where the M6 tracks over the pin are taken by the buffer's own
+output trunk, another trunk or a reserved track. runs/trunk-layers.rst
+records eight attempts to remove them, none of which was kept. The miss is
+open.
 
 The same script measures the double spacing of the trunks. Every trunk wire
 on M6 and M7, and every M6 or M7 enclosure of a trunk via, must keep twice the
@@ -1401,57 +1418,49 @@ spacing above the longest M6 piece of clknet_0_clk
 (tests/cases/trunk_spacing_bad.tcl) and passes only if the check lists that
 wire short exactly once, against that trunk.
 
-On the final layout 22 of 5,911 trunk shapes on M6 and 2 of 4,069 on M7 are
-short, in the nine places of the following table. Each place keeps the
-minimum spacing, so the router and sign-off report no violation there.
+On the final layout the short shapes lie in the four places of the following
+table. Each place keeps the minimum spacing, so the router and sign-off
+report no violation there.
 
-========================  =====  ================  ==========================  =======
-trunk net                 layer  place (um)        nearest neighbour           spacing
-========================  =====  ================  ==========================  =======
-clknet_0__030401_         M6     212.37, 174.19    signal wire, and a          0.032
-                                                   reserved-track blockage
-_030405_                  M6     198.56, 90.67     signal wire                 0.032
-clknet_0__030405_         M6/M7  199.28, 90.70     signal wire and via         0.032
-clknet_6_4__f_clk         M6     192.47, 126.90    signal wire                 0.032
-clknet_2_1_0__030401_     M6     221.38, 181.94    VSS via stack               0.032
-clknet_2_1__f__030400_    M6     295.07, 145.78    VSS via stack               0.032
-clknet_2_1__f__030406_    M6     286.86, 117.68    VSS via stack               0.032
-clknet_7_7__f_clk         M6     123.04, 194.42    VSS via stack               0.032
-clknet_3_1__f__030409_    M6     41.25, 161.65     reserved-track blockage     0.032
-========================  =====  ================  ==========================  =======
+=============================================  =====  ================  ==============================  =======
+trunk net                                      layer  place (um)        nearest neighbour               spacing
+=============================================  =====  ================  ==============================  =======
+clknet_6_16__f_clk and clknet_6_19__f_clk      M6/M7  247.4, 204.2      each other, signal wires and a  0.032
+                                                                        reserved-track blockage
+clknet_7_7__f_clk                              M6     123.0, 194.4      VSS via stack                   0.032
+clknet_2_1__f__030400_                         M6     295.1, 145.8      VSS via stack                   0.032
+clknet_3_1__f__030409_                         M6     41.3, 161.6       reserved-track blockage         0.032
+=============================================  =====  ================  ==============================  =======
 
-Every trunk net carries the rule clock_trunk (0.064 um on M6 and M7), and the
-router keeps it on 11.94 mm of trunk wire on M6 and M7. On eleven trunk nets
-it drew 4.9 um there without the rule, as tapers on the default rule, and
-each of the nine places lies at such a taper. Eight of them are the via stack
-above the input or output pin of a clock buffer or clock gate, within 0.2 um
-of the pin. The ninth, on clknet_6_4__f_clk, is a taper of 1.2 um in the
-middle of the route, 1.6 um from the nearest pin. The router's own check
-judges a taper at the LEF spacing. It also reported no violation when a
-signal wire was laid one minimum spacing beside a piece that carries the
-rule, so the rule steers the routes but is not checked as a fault. The miss
-is open.
+Every trunk net carries the rule clock_trunk (0.064 um on M6 and M7). Where
+the router cannot keep it, it draws the wire on the default rule as a taper
+and says so in its log (DRT-9919, DRT-9920), and each place lies at such a
+taper. Three of them are the via stack above a clock buffer pin. The first
+lies where the ECO stage's incremental route, which adds the presetn
+buffer, moved two trunks. The router's own check judges a taper at the LEF
+spacing, so the rule steers the routes but is not checked as a fault. The
+miss is open.
 
 The project's own scripts also measure the following figures, each with a
 bad input on which it must fail.
 
 ================================  ==========================================  =====================
-check                             limit                                       figure (cfacc4e)
+check                             limit                                       figure (a627187)
 ================================  ==========================================  =====================
-scripts/check_vt_share.tcl        SLVT at most 25% of the standard cells,     14.1% of 140,401
-                                  fill, taps and macros left out              (LVT 31.1%,
-                                                                              RVT 54.8%)
+scripts/check_vt_share.tcl        SLVT at most 25% of the standard cells,     17.1% of 129,177
+                                  fill, taps and macros left out              (LVT 32.9%,
+                                                                              RVT 50.0%)
 scripts/check_outline.tcl         starting utilization 0.60 and core ratio    0.600 and 1.200:1
                                   1.2, each within 0.01 and 0.02
-scripts/check_clock.tcl           insertion at most 380 ps, skew at most      338.4 ps, 34.4 ps
+scripts/check_clock.tcl           insertion at most 380 ps, skew at most      343.0 ps, 39.2 ps
                                   60 ps, at SS and FF                         at SS
 ================================  ==========================================  =====================
 
 RVT outnumbers LVT in the routed cells. Synthesis already maps 55,466 of its
 111,297 cells to RVT (41,403 LVT, 14,428 SLVT), since it takes RVT on paths
-with slack, and the 16,362 hold buffers that repair adds are RVT. The plan
-names LVT as the main Vt, so this is a deviation, left as it is because
-every timing and power figure meets its limit with it.
+with slack. The hold delay cells are RVT too. The plan names LVT as the main
+Vt, so this is a deviation, left as it is because every timing and power
+figure meets its limit with it.
 
 14. Scan
 ========
@@ -1464,8 +1473,8 @@ latch. No chain ends on the first stage of a synchronizer. scan_en has its own
 buffer tree.
 
 scan_mode is read by no logic. Shift is selected by scan_en alone, which also
-drives the test enable of the four unit clock gates, so that every gated
-clock runs while the chains shift. The port is kept for the chip's test-mode
+drives the test enable of every clock gate, so that every gated clock runs
+while the chains shift. The port is kept for the chip's test-mode
 pin, and the constraints hold it at 0 in func and at 1 in shift.
 
 The six asynchronous flops of the three reset synchronizers (u_rst_sync,
@@ -1487,8 +1496,10 @@ through the clock gates. The clk flops are split into 24 regions by repeated
 cuts across the longer side of each region, one region for each chain, and the
 region of chain 13 is cut toward the pclk flops. Each region is ordered along a
 serpentine over horizontal stripes, up its west half and down its east half, so
-that both ends of the chain lie on its south side. Chains are numbered west to
-east in the order of the scan_in pins.
+that both ends of the chain lie on its south side. The regions are matched to
+the scan_in pins west to east by position, so that the ends of neighbouring
+chains do not cross. The pin order of section 11.4 puts scan_in[23] westmost,
+so the chain numbers fall from west to east.
 
 SDFHx1 has only a QN output, so every flop inverts the shifted bit. A chain of
 odd length returns its input pattern inverted at scan_out, and a chain of even
@@ -1503,10 +1514,24 @@ new cells are legalized with the padding of section 13.1. The chain list,
 with the chain, position, instance, clock and cell of every element, is
 written to build/culebra_tru/scan_chains.txt.
 
+Stitched by location, most neighbours in a chain sit on different leaves of
+the clock tree that is built later, and at FF each hop into a later leaf
+needs hold delay. Once the tree is built, flow/scan_reorder.tcl therefore puts
+the flops between two fixed points of every chain in order of falling clock
+arrival at FF, leaf by leaf, and within a leaf along a nearest-neighbour walk
+from the last flop placed. A hop into another leaf then goes to an equal or
+earlier clock, which gains hold margin and costs only setup at the 10 ns
+shift period. The fixed points are the chain ends, the lockup latch and its
+two neighbours, links through a buffer and the synchronizer stages. Chain
+membership, lengths, clocks and the lockup latch are unchanged, and the
+chain list is written again with the new positions. The SI pins that need
+hold delay fell from 1,160 to 16 at FF (runs/hold-buffers.rst).
+
 14.2 Chains as built
 --------------------
 
-The following table gives the chains of the current netlist.
+The following table gives the chains as stitched, ahead of the reordering in
+the clock tree stage.
 
 =========================  ==================================================
 quantity                   value
@@ -1549,8 +1574,9 @@ mode. Without it that path reads -148 ps of setup slack.
 14.3 Shift simulation
 ---------------------
 
-``make scan_shift`` writes the stitched netlist (build/culebra_tru/7_stitch.v)
-and simulates the shift in four states at 100 MHz, with clk and pclk driven by
+``make scan_shift`` reads the final netlist (build/culebra_tru/final.v), with
+the reordered chains, the clock tree and the hold delay cells, and simulates
+the shift in four states at 100 MHz, with clk and pclk driven by
 one clock and scan_en and scan_mode held at 1. scripts/scan_cut.tcl reduces the
 netlist to the cells that shift depends on: every scan flop, the lockup latch,
 the clock gates, and the buffers and inverters that lead from scan_in,
@@ -1566,7 +1592,7 @@ bit at scan_out must equal the bit sent that many cycles earlier, inverted for
 a chain of odd length, and an unknown value fails. The run reports the errors
 of each chain and fails on any.
 
-The following table gives the result on the current netlist.
+The following table gives the result on the final netlist of commit a627187.
 
 ===================  ====================================================
 target               result
