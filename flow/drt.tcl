@@ -18,7 +18,9 @@ source $rules_dir/padding.tcl
 
 # ---------------------------------------------------------------- detailed route
 set extraction_rules $kit_dir/rcx_patterns.rules
-set hold_margin 3
+# Sign-off times hold at the SRAM inputs up to 5 ps worse than the flow's
+# extraction does, so the routed repair keeps 10 ps.
+set hold_margin 10
 
 detailed_route -output_drc $build_dir/route_violations.rpt -verbose 1
 extract_parasitics -for_timing -ext_model_file $extraction_rules
