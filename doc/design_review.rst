@@ -45,7 +45,7 @@ The following table lists the findings of the first review.
      - moderate
      - Coarse levels share six banks, so the V-cycle is longer than first budgeted.
      - Coarse map and per-cycle bank table in the specification, budget corrected.
-     - RTL assertions that no bank sees two requests in one cycle (never fired); workload figure vcycle_cycles 14,249 against 15,000.
+     - RTL assertions that no bank sees two requests in one cycle (never fired); workload figure vcycle_cycles 14,249 against 15,000. Access runs (make bench_access): the reads and writes of every bank in each tile equal the schedule of specification section 7.9 in all 12 runs; seen failing on a stuck request in RHS bank A7 and in coarse bank 1.
    * - DR-5
      - minor
      - An even loop length writes a bank in its read cycle.
@@ -153,9 +153,12 @@ fixed.
 
 * The reconstruction error at the defaults is set by integer heights (section
   4.7 of the specification), about 0.7% of a plane's span.
-* Two mutants survive: a stuck request on RHS bank A7 and on coarse bank 1.
-  Each only adds reads whose data no unit takes, so no output can show it.
-* The cell count (111,328 synthesized, 136,507 placed) is above the planned
+* Two mutants survive in the sign-off draw: a stuck request on RHS bank A7
+  and on coarse bank 1. Each only adds reads whose data no unit takes, so no
+  port can show it, and the sign-off testbench may not look inside the
+  design. The project's access runs count the accesses of every bank and
+  kill both.
+* The cell count (111,297 synthesized, 129,177 routed) is above the planned
   80,000 and near the size that one sign-off run fits on this machine.
 * Only the front end, builder, height stream and attribute extractor have unit
   clock gates; the sequencer and crossing logic run on the free clock.

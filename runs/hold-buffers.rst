@@ -88,3 +88,23 @@ What is left is the SRAM hold at FF, about 4,200 delay cells. It rests on
 the typical-only SRAM model, so it is an estimate, and it can only shrink
 by clocking the SRAMs ahead of their registers, for which the 60 ps skew
 limit leaves about 25 ps at SS.
+
+3. Routed
+=========
+
+With runs 1 and 2 in the flow, the routed repair at first kept 3 ps of hold
+margin and added no cell. The first make signoff then failed hold at FF by
+1.3 ps on one SRAM input, because sign-off's extraction reads the SRAM clock
+later than the flow's (runs/fourth-signoff.rst). With a routed margin of
+10 ps, ``make hold_account`` reads the following on the final layout.
+
+==================  ============  =============
+endpoint class      cfacc4e       0d223c3
+==================  ============  =============
+SRAM inputs         10,072        4,484
+SI pins             5,550         552
+functional D pins   638           611
+more than one       102           7
+all                 16,362        5,654
+cells               140,401       129,906
+==================  ============  =============
