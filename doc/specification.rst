@@ -884,7 +884,7 @@ Hold is repaired after the tree at both corners with a 5 ps margin, and once
 more on the extracted routes with 3 ps. The kit's delay cells (HB1xp67 to
 HB4xp67) are barred from every other step but serve these repairs, and the
 scan chains are put in order of the built tree ahead of them (section 14.1).
-Of the 4,924 delay cells and buffers that the repair adds, 4,184 serve SRAM
+Of the 5,654 delay cells and buffers that the repair adds, 4,484 serve SRAM
 inputs, since the SRAM view asks for 50 ps of hold at every corner
 (runs/hold-buffers.rst).
 
@@ -1065,7 +1065,7 @@ Placement is timing driven at a target density of 0.70, with one empty site
 on each side of the padded masters (section 13). Each port gets a buffer, and
 design repair fixes slew, capacitance and fanout before legalization.
 
-The following table gives the placed design of commit a627187 at SS,
+The following table gives the placed design of commit 0d223c3 at SS,
 0.63 V, 100 C, with ideal clocks, 25 ps setup uncertainty and the 5% derates
 of the constraints. Slack figures rest on the typical-only SRAM model and are
 estimates.
@@ -1107,10 +1107,10 @@ At LANES = 4 the block holds about 111,000 synthesized cells and 129,000
 routed cells, besides its 31 macros. The requirements estimated 80,000
 instances, which was low on two counts. The solver alone takes 60,449
 synthesized cells (54% of the netlist), 29,545 of them in its four lanes, and
-the layout adds 16% to the synthesized count, most of it repair and hold
+the layout adds 17% to the synthesized count, most of it repair and hold
 buffers. The planned size is therefore about 111,000 synthesized and 130,000
 routed cells. The figures of this section are those of the final database
-of commit a627187. ``make size_account``
+of commit 0d223c3. ``make size_account``
 (scripts/size_account.tcl) measures them again from the netlist and stage
 databases of the build and writes build/culebra_tru/size_account.rpt.
 
@@ -1165,8 +1165,8 @@ scan swap (5_scan)         111,297  18,150.2    13,760  0
 placement (6_place)        122,764  18,924.8    13,760  0
 clock tree (8_cts)         128,576  19,807.0    13,760  0
 global route (9_groute)    129,176  19,950.5    13,760  0
-detailed route (10_route)  129,176  19,950.5    13,760  0
-final (11_final)           129,177  19,950.6    13,760  1,112,111
+detailed route (10_route)  129,906  19,993.0    13,760  0
+final (11_final)           129,907  19,993.1    13,760  1,110,776
 =========================  =======  ==========  ======  =========
 
 The following table gives the growth from the synthesized netlist to the
@@ -1192,17 +1192,18 @@ gates rebuilt by setup repair              +502       +55.9     clock tree and g
                                                                 stages
 scan stitching buffers and lockup latch    +25        +2.4      stitching
 clock tree buffers (no inverters)          +1,017     +232.9    clock tree
-hold buffers                               +4,924     +401.6    clock tree stage (4,557),
-                                                                global route (367)
+hold buffers                               +5,654     +444.2    clock tree stage (4,557),
+                                                                global route (367), detailed
+                                                                route (730)
 ECO buffer                                 +1         +0.1      ECO
 other                                      0          0
-final layout                               129,177    19,950.6
+final layout                               129,907    19,993.1
 taps, not in the cells                     13,760     401.2     taps
-fillers, not in the cells                  1,112,111  31,500.3  final
+fillers, not in the cells                  1,110,776  31,457.8  final
 =========================================  =========  ========  ===============================
 
 Repair buffers are the largest class, at 9.4% of the final cells. Hold
-buffers fell from 16,362 to 4,924 once the delay cells were freed for hold
+buffers fell from 16,362 to 5,654 once the delay cells were freed for hold
 repair and the chains were put in order of the clock tree (section 14.1 and
 runs/hold-buffers.rst). Most of those left serve the SRAM inputs, whose
 typical-only view asks for 50 ps of hold at every corner.
@@ -1374,7 +1375,7 @@ reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
 
 ``make check_rules`` runs the three checks on the final database, and each
 must read zero. The following table gives the checks, their bad inputs and
-their figures on the final layout of commit a627187.
+their figures on the final layout of commit 0d223c3.
 
 =================================  =====================================  ============================
 check                              bad input (must fail)                  figure
@@ -1386,7 +1387,7 @@ scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        3.245 
                                    trunk on M6                            M6 and 6 of 4,023 on M7
                                                                           under 0.064 um, 0.032 um at
                                                                           the least
-scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,396,994 shapes
+scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,396,989 shapes
 =================================  =====================================  ============================
 
 The trunk check takes every clock net that drives a buffer or inverter as a
@@ -1398,7 +1399,7 @@ wire must leave its track, and two V6 cuts one M6 pitch apart at the same x
 break the cut spacing. The others are landings 0.25 to 0.45 um from a clock
 buffer pin, where the M6 tracks over the pin are taken by the buffer's own
 output trunk, another trunk or a reserved track. runs/trunk-layers.rst
-records eight attempts to remove them, none of which was kept. The miss is
+records nine attempts to remove them, none of which was kept. The miss is
 open.
 
 The same script measures the double spacing of the trunks. Every trunk wire
@@ -1445,11 +1446,11 @@ The project's own scripts also measure the following figures, each with a
 bad input on which it must fail.
 
 ================================  ==========================================  =====================
-check                             limit                                       figure (a627187)
+check                             limit                                       figure (0d223c3)
 ================================  ==========================================  =====================
-scripts/check_vt_share.tcl        SLVT at most 25% of the standard cells,     17.1% of 129,177
-                                  fill, taps and macros left out              (LVT 32.9%,
-                                                                              RVT 50.0%)
+scripts/check_vt_share.tcl        SLVT at most 25% of the standard cells,     17.0% of 129,907
+                                  fill, taps and macros left out              (LVT 32.7%,
+                                                                              RVT 50.3%)
 scripts/check_outline.tcl         starting utilization 0.60 and core ratio    0.600 and 1.200:1
                                   1.2, each within 0.01 and 0.02
 scripts/check_clock.tcl           insertion at most 380 ps, skew at most      343.0 ps, 39.2 ps
@@ -1592,7 +1593,7 @@ bit at scan_out must equal the bit sent that many cycles earlier, inverted for
 a chain of odd length, and an unknown value fails. The run reports the errors
 of each chain and fails on any.
 
-The following table gives the result on the final netlist of commit a627187.
+The following table gives the result on the final netlist of commit 0d223c3.
 
 ===================  ====================================================
 target               result
