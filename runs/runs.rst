@@ -25,6 +25,10 @@ grid-markers       ff8c47d  drt        +14.3            0       +7.2 FF  0      
 first-signoff      013f320  sign-off   -0.063 (scan)    --      +7.1 FF  --        --       --             139,559
 second-signoff     0304b04  sign-off   +14.3            0       +7.5 FF  0         0        20,886         140,400
 third-signoff      cfacc4e  sign-off   +14.3            0       +7.5 FF  0         0        20,886         140,401
+hold-buffers       1f6a689  grt        +8.2             0       +8.3 FF  0         --       19,950.5       129,176
+trunk-layers       a627187  drt, ECO   +10.6            0       +3.3 FF  0         0        19,950.6       129,177
+fourth-signoff     a627187  sign-off   --               --      -1.3 FF  --        0        19,950.6       129,177
+fifth-signoff      0d223c3  sign-off   +15.2            0       +12 FF   0         0        19,993.1       129,907
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
