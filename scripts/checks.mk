@@ -131,3 +131,19 @@ hold_account: $(ACCOUNT_DB) scripts/hold_account.tcl
 	@CHECK_DB=$(ACCOUNT_DB) $(LAYOUT) -log $(LOG_DIR)/hold_account.log scripts/hold_account.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/hold_account.log; exit 1; }
 	@cat $(BUILD_DIR)/hold_account.rpt
+
+# ---------------------------------------------------------------- view arc sweep
+# Hold table of one input in a timing view written in the same session,
+# against the block's own hold requirement at every slew of the table.
+.PHONY: view_arc_sweep
+SWEEP_PORT    ?= det_valid
+SWEEP_CLOCK   ?= clk
+SWEEP_DERATES ?= 1
+
+view_arc_sweep: scripts/view_arc_sweep.tcl
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/views_check
+	@VIEW_CORNER=$(VIEW_CORNER) SWEEP_PORT=$(SWEEP_PORT) SWEEP_CLOCK=$(SWEEP_CLOCK) SWEEP_DERATES=$(SWEEP_DERATES) \
+	  SWEEP_REPORT=$(BUILD_DIR)/views_check/sweep_$(SWEEP_PORT)_$(VIEW_CORNER)_$(SWEEP_DERATES).rpt \
+	  $(LAYOUT) -log $(LOG_DIR)/view_arc_sweep.log scripts/view_arc_sweep.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LOG_DIR)/view_arc_sweep.log; exit 1; }
+	@cat $(BUILD_DIR)/views_check/sweep_$(SWEEP_PORT)_$(VIEW_CORNER)_$(SWEEP_DERATES).rpt
