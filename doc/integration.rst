@@ -16,22 +16,25 @@ the repository (section 4). The block measures 347.004 x 289.980 um on ASAP7,
 runs from clk (1,400 MHz) and pclk (100 MHz), and holds 31 SRAM macros of the
 kit's abstract fakeram kind, whose layout the chip supplies (section 11).
 
-The figures in these notes come from the runs in the following table. S3, CC
-and PC ran on the routed layout of commit cfacc4e, whose sign-off record
-landed at e8a813c. The generated tables (GT) name the database and commit
-they were written from in their first lines. Each figure below carries the key
-of its run.
+The figures in these notes come from the runs in the following table. S5 is
+one ``make signoff`` from a clean checkout of commit 0d223c3, whose record
+landed at f823fa6. CC and VC are own checks that the same run ran after the
+sign-off command, and PC ran on a copy of its final database. The generated
+tables (GT) were written from that database and name it in their first lines.
+Each figure below carries the key of its run.
 
 ====  =======================================================  ===========================
 key   run                                                      gives
 ====  =======================================================  ===========================
-S3    third whole sign-off run, func and shift modes at SS,    timing, clock arrivals,
-      TT and FF (runs/, Third whole sign-off run)              power at TT, static drop
-CC    ``make check_clock`` on the final database               clock insertion and skew
+S5    fifth whole sign-off run, func and shift modes at SS,    timing, clock arrivals,
+      TT and FF (runs/, Fifth whole sign-off run)              power at TT, static drop
+CC    ``make check_clock`` on the final database of S5         clock insertion and skew
                                                                at SS and FF
-PC    ``make power_corner`` on the final database with the     power at SS, TT and FF
-      workload activity written by S3
-GT    ``make integration_tables`` on the final database        pin, scan and macro tables
+VC    ``make views_check`` on the views that S5 wrote from     checks of the hand-off
+      its final database                                       views
+PC    ``make power_corner`` on a copy of the final database    power at SS, TT and FF
+      of S5, with the workload activity written by S5
+GT    ``make integration_tables`` on the final database of S5  pin, scan and macro tables
 ====  =======================================================  ===========================
 
 Figures that rest on the abstract SRAM model (typical corner only, with a 10%
@@ -120,8 +123,8 @@ culebra_tru.gds       layout with the kit cells merged  --          copy of the 
 Each timing view is written in a layout session of its own, in which only the
 libraries of its corner are loaded and the parasitics are extracted. With
 both corners loaded in one session, the fast view took the minimum clk period
-of the slow corner (703 ps in place of 471 ps), and a view mixed in this way
-can also carry the slow clock-to-output, which hides hold misses at the top.
+of the slow corner, and a view mixed in this way can also carry the slow
+clock-to-output, which hides hold misses at the top.
 The SRAM views exist at the typical corner only and are read at every corner,
 so arcs through an SRAM are estimates.
 
@@ -234,10 +237,10 @@ run the proof, so the proof must have run on the same netlist first.
 4.5 Results
 -----------
 
-The checks ran on a copy of the final database of commit cfacc4e (the layout
-of S3), in a build folder of its own, with the views written from it by the
-current flow. All four checks passed, and all four bad inputs failed as
-intended. The figures of this section come from that run. Paths through an
+The checks ran in S5 [VC], on the views that the run wrote from its final
+database. The abstract, SDC and file checks passed. The Liberty check passed
+at ss and failed at tt and ff on one arc (below), so ``make views_check``
+failed. ``make views_check_bad`` was not run on this layout. Paths through an
 SRAM rest on its typical model, so their figures are estimates.
 
 The following table gives, for each port group, the largest difference
@@ -249,42 +252,55 @@ group has no arc in either session (section 4.1).
 =========  =====  =====  =====  ==============================
 group      ss     tt     ff     largest of the three
 =========  =====  =====  =====  ==============================
-detector   0.84   1.42   2.78   det_valid hold, fall (ff)
-heights    0.90   0.46   0.48   hgt_tlast late, fall (ss)
-records    0.88   0.52   0.50   att_data[63] late, rise (ss)
-apb        0.79   0.59   0.44   apb_prdata[5] late, rise (ss)
-scan       1.13   0.63   0.62   scan_out[22] late, rise (ss)
+detector   0.95   5.30   3.83   det_valid hold, fall (tt)
+heights    0.85   0.44   0.53   hgt_tdata[126] late, rise (ss)
+records    0.69   0.42   0.48   att_data[56] late, rise (ss)
+apb        0.84   0.60   0.47   apb_prdata[18] late, rise (ss)
+scan       1.03   0.65   0.56   scan_out[0] late, fall (ss)
 =========  =====  =====  =====  ==============================
 
-The falling hold arc of det_valid at ff is 136.94 ps in the block, so its
-limit is 3 ps, and it passes with 0.22 ps to spare.
+The falling hold arc of det_valid is the one arc beyond the limit of 2% or
+3 ps, whichever is larger. The following table gives it as the check reports
+it, in ps.
+
+======  =======  ========  ==========  =====
+corner  view     block     difference  limit
+======  =======  ========  ==========  =====
+tt      175.23   169.93    5.30        3.40
+ff      147.98   144.15    3.83        3.00
+======  =======  ========  ==========  =====
+
+The view asks the top for more hold time at det_valid than the block needs, so
+the miss errs to the safe side. It stands among the open items of sign-off
+(views_check) and has not been diagnosed.
 
 The following table gives the insertion delay that each view carries, from
 the clock pin to the earliest and latest register and macro clock pin, rise
 edge, in ps and without derates. The top balances its tree against these
 figures. They are taken without the driving cell that the func constraints
-put at each clock pin, which adds 12.5 ps (clk) and 30.1 ps (pclk) to the
-latest arrival at ss, so they lie below the figures of section 7. With the
-derates applied, each equals the block's own latency within 0.01 ps.
+put at each clock pin, so they lie below the figures of section 7. Derated,
+the latest arrival at ss lies 12.2 ps (clk) and 29.9 ps (pclk) below that of
+the clock check [CC]. With the derates applied, each figure equals the
+block's own latency within 0.01 ps.
 
 =====  ======  ========  ========  ==================
 clock  corner  earliest  latest    minimum period
 =====  ======  ========  ========  ==================
-clk    ss      268.13    310.41    703.27
-clk    tt      203.69    238.16    526.91
-clk    ff      165.92    197.99    471.28
-pclk   ss      108.20    121.04    988.86
-pclk   tt      86.39     95.90     677.90
-pclk   ff      73.72     81.84     500.66
+clk    ss      268.12    315.07    703.41
+clk    tt      203.70    243.24    537.15
+clk    ff      166.11    203.78    522.04
+pclk   ss      108.50    120.28    1,013.66
+pclk   tt      86.64     95.16     693.84
+pclk   ff      73.93     81.11     513.04
 =====  ======  ========  ========  ==================
 
-The minimum period of each view equals to 0.01 ps the one that the block's
-register-to-register paths give, uncertainty included.
+The minimum period of each view equals the one that the block's
+register-to-register paths give, uncertainty included, at every corner.
 
 The abstract passed all 16 items. It measures 347.004 x 289.980 um like the
 die, holds 393 pins for the 393 ports in the five rows of the pin plan, with
 clk on M7 track 2710 and pclk on track 2870, and VDD and VSS on M9. Its
-162,497 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
+158,559 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
 all 1,356 reserved M7 tracks are open.
 
 The SDC holds 1,206 commands, all of SDC, and reads with no warning at any
@@ -292,27 +308,33 @@ corner. The following table gives the worst slacks that it gives on the view
 netlist and SPEF, and the largest difference from the func and scan SDC over
 every path group and port group, in ps.
 
-======  ===========  ==========  ============  ===========  ==================================
+======  ===========  ==========  ============  ===========  ================================================
 corner  clk setup    clk hold    pclk setup    pclk hold    largest difference from func
-======  ===========  ==========  ============  ===========  ==================================
-ss      10.73        21.90       4,856.04      33.38        -0.28 (pclk setup, APB inputs)
-tt      109.70       12.58       5,214.54      18.88        +1.18 (clk setup, height outputs)
-ff      156.12       7.87        5,411.04      10.79        +0.89 (clk setup, height outputs)
-======  ===========  ==========  ============  ===========  ==================================
+======  ===========  ==========  ============  ===========  ================================================
+ss      10.59        28.52       4,852.95      38.68        +0.90 (setup, detector inputs and height outputs)
+tt      111.05       19.17       5,214.33      23.41        +0.36 (clk ports, setup and hold)
+ff      151.62       12.39       5,411.86      14.52        +0.16 (pclk setup, APB inputs)
+======  ===========  ==========  ============  ===========  ================================================
 
 The worst clk setup slack at ss and the worst hold slack of each clock at
 every corner are those of internal paths and equal the func figures. The
 differences lie at the ports. They come from the reference registers of
-section 4.3 (u_sequencer.cfg_a[43] for clk, u_apb_regs.held_config[24] for
-pclk), where sign-off picks a register of its own at each corner. At tt and ff
-the worst port slacks read up to 1.18 ps better with the view SDC than in
-sign-off's func mode.
+section 4.3 (u_sequencer.solve_time[7] for clk, u_apb_regs.apb_pslverr for
+pclk), where sign-off picks a register of its own at each corner. At every
+corner the worst port slacks read up to 0.90 ps better with the view SDC than
+with the func SDC.
 
-The view netlist and the flow's netlist have the same sha256
-(6df210d9e677...), the routed equivalence proved that netlist with scan_out
-taken off (verdict EQUIVALENT, exit 0, run in the same folder), and the view
-GDS has the sha256 of the GDS that the sign-off configuration names
-(324811ff3ca2...).
+The view netlist is the flow's netlist, and the routed equivalence proved it
+with scan_out taken off (verdict EQUIVALENT, exit 0). The view GDS is the GDS
+that the sign-off configuration names. The following table gives both from
+the MANIFEST of the views, which names commit 0d223c3.
+
+===============  ================================================================
+file             sha256
+===============  ================================================================
+culebra_tru.v    fec93a1d29db3739ea693b3ea48d0f73b8167adbc49655749233b4fdc8ddaebf
+culebra_tru.gds  45b81015bc639f9499a2ffc45efa7febef565262f91d8ef9f3693b2518249a72
+===============  ================================================================
 
 5. Placement
 ============
@@ -338,12 +360,13 @@ analysed.
 5.2 Edges
 ---------
 
-The margin between the outline and the core holds no cell. On the cfacc4e
-layout the pin wires run in it on M2 to M7 up to the outline, wires of other
-nets come within 0.85 um of the outline on M4 to M7, and the supply straps on
-M8 and M9 end 1.9 um inside it. The abstract obstructs all of them, so the
-chip's router keeps the spacing of each layer to them outside the outline. Over
-the outline the chip may draw nothing on M1 to M9 except bus wires on the
+The margin between the outline and the core holds no cell. On the layout of
+S5 the pin wires run in it on M2 to M7 up to the outline. The nearest wires
+and vias of other nets lie 0.84 to 0.86 um from the outline on M3 to M5,
+1.0 um on M6 and 1.4 to 1.5 um on M2 and M7, and the supply straps on M8 and
+M9 end at least 1.9 um inside it. The abstract obstructs all of them, so the
+chip's router keeps the spacing of each layer to them outside the outline.
+Over the outline the chip may draw nothing on M1 to M9 except bus wires on the
 reserved tracks of section 5.3 and the bump connections to the M9 straps of
 section 9.1. The block was timed without any chip wire over it.
 
@@ -365,8 +388,8 @@ M7     vertical    x = 0.016 + 0.256 k  1,356   every fourth kit track from the
 A chip wire of the minimum width (0.032 um) may run on any of these tracks.
 No shape of the block comes nearer to such a wire than the minimum spacing of
 its layer (0.032 um, or 0.072 um for a block shape wider than 0.032 um). The
-reserved-track check of ``make check_rules`` finds none of the 7,401,714
-shapes on M6 and M7 of the cfacc4e layout nearer (specification, section
+reserved-track check of ``make check_rules`` finds none of the 7,396,989
+shapes on M6 and M7 of the layout of S5 nearer (specification, section
 13.4), and the abstract leaves the tracks open (section 4.2).
 
 6. Pins
@@ -396,7 +419,7 @@ centres along the edge, y on the west and east edges and x on the north and
 south edges. ``make pin_table``
 (scripts/pin_table.tcl) writes the table from the final database and the func
 constraints as sign-off reads them, and its log names any pin that lies off
-the track grid of its layer. On the cfacc4e layout none does [GT].
+the track grid of its layer. On the layout of S5 none does [GT].
 
 .. include:: integration/pin_table.rst
 
@@ -404,7 +427,7 @@ the track grid of its layer. On the cfacc4e layout none does [GT].
 =========
 
 clk and pclk each drive a tree that is built inside the block from its pin on
-the north edge. Sign-off [S3] takes the arrival at every register clock pin,
+the north edge. Sign-off [S5] takes the arrival at every register clock pin,
 macros and clock gates left out, midway between its early and late values. It
 gives their mean, the earliest and the latest, and the skew between these two.
 The clock check [CC] takes the late arrival, with the 5% derate, at every flop
@@ -415,20 +438,20 @@ The following table gives both at each corner, in ps.
 
 =====  ======  =========  =========  =========  =========  ===========  =========
 clock  corner  mean       earliest   latest     skew       latest [CC]  skew [CC]
-               [S3]       [S3]       [S3]       [S3]
+               [S5]       [S5]       [S5]       [S5]
 =====  ======  =========  =========  =========  =========  ===========  =========
-clk    SS      307.6      294.0      319.8      25.8       338.4        34.4
-clk    TT      232.2      220.7      245.1      24.4       --           --
-clk    FF      190.1      179.1      203.6      24.5       213.8        27.0
-pclk   SS      153.9      150.0      156.1      6.2        157.2        7.8
-pclk   TT      115.0      112.6      117.1      4.5        --           --
-pclk   FF      94.1       92.0       96.2       4.2        97.1         5.3
+clk    SS      306.9      292.2      322.3      30.1       343.0        39.2
+clk    TT      231.8      219.4      248.4      29.0       --           --
+clk    FF      189.8      178.9      207.8      28.9       219.8        33.1
+pclk   SS      150.5      146.8      151.6      4.8        156.2        6.7
+pclk   TT      112.9      110.6      113.9      3.3        --           --
+pclk   FF      92.5       90.6       93.6       3.1        96.2         4.3
 =====  ======  =========  =========  =========  =========  ===========  =========
 
 The mean arrival is the reference of every port budget and the delay that the
-chip's tree sees behind each clock pin. The port registers lie within 10.3 ps
-(SS), 12.0 ps (TT) and 12.9 ps (FF) of the mean clk arrival, and the worst
-clock slew is 30.9 ps at TT [S3].
+chip's tree sees behind each clock pin. The port registers lie within 12.9 ps
+(SS), 14.0 ps (TT) and 15.3 ps (FF) of the mean clk arrival, and the worst
+clock slew is 31.0 ps at TT [S5].
 
 pclk is asynchronous to clk in func mode. Every path between the two is
 bounded to 714 ps without clock latency, so the chip needs no phase relation
@@ -442,7 +465,7 @@ rst_n resets the clk domain and presetn the pclk domain. Both are active low,
 asserted asynchronously and released through two-stage synchronizers inside
 the block, so the chip can drive them from any source without synchronizing
 them. Their paths are bounded to 714 ps without clock latency. The worst
-recovery slack is 225.3 ps at SS, at the clk synchronizer behind rst_n [S3].
+recovery slack is 230.6 ps at SS, at the clk synchronizer behind rst_n [S5].
 
 Each reset must be held for the minimum length in the following table with
 its own clock running, because the synchronous resets behind its synchronizer
@@ -507,12 +530,12 @@ The following table gives the power on the testbench's sustained workload
 (four tiles, 322,908 clk cycles at 714 ps), in mW.
 
 ===============================  =======  =======  =======  =======
-figure                           SS [PC]  TT [S3]  TT [PC]  FF [PC]
+figure                           SS [PC]  TT [S5]  TT [PC]  FF [PC]
 ===============================  =======  =======  =======  =======
-total (est.)                     262.5    270.6    271.3    288.7
+total (est.)                     262.4    270.2    270.9    288.2
 macros (est.)                    212.9    212.8    212.9    212.9
 clock tree                       12.4     15.4     15.7     20.7
-leakage (est.)                   6.17     4.30     4.30     4.18
+leakage (est.)                   6.32     4.33     4.33     4.20
 leakage of the macros (est.)     4.00     4.00     4.00     4.00
 ===============================  =======  =======  =======  =======
 
@@ -522,28 +545,29 @@ total rests on the abstract model. The macro views exist at the typical corner
 only, which is why the macro rows are the same at every corner. The clock
 tree row holds the clock buffers and clock gates, and the clock pins of the
 flops count with the flops. The activity comes from a simulation without cell
-delays, so glitch power is left out [S3].
+delays, so glitch power is left out [S5].
 
 Sign-off reports power at TT only. The SS and FF columns come from
 scripts/power_corner.tcl, run as ``make power_corner POWER_CORNER=ss`` (and
-tt, ff) with POWER_ACTIVITY set to the activity file of S3. It loads that
-corner's libraries alone, extracts the parasitics and reads the activity of
-every pin (540,304 of 540,304 annotated). At TT it gives 0.3% more than
-sign-off with its own extraction, and the same leakage.
+tt, ff) with POWER_ACTIVITY set to the activity file of S5 and POWER_DB to a
+copy of its final database. It loads that corner's libraries alone, extracts
+the parasitics and reads the activity of every pin (519,411 of 519,411
+annotated, as in sign-off). At TT it gives 0.3% more than sign-off with its
+own extraction, and the same leakage.
 
 9.3 Static drop
 ---------------
 
 The following table gives the worst static drop of the block's grid at 0.70 V,
-with the TT power of the workload and the feed points of section 9.1 [S3]. The
+with the TT power of the workload and the feed points of section 9.1 [S5]. The
 rest of the 3% on each rail is what the chip's grid and bumps may add.
 
-=====  ===============  ========================================  ================
-rail   drop (est.)      worst point                               left to the chip
-=====  ===============  ========================================  ================
-VDD    17.9 mV (2.56%)  clkbuf_leaf_260_clk at (118.4, 204.4) um  3.1 mV (0.44%)
-VSS    16.8 mV (2.41%)  clkbuf_6_0__f_clk at (28.6, 225.2) um     4.2 mV (0.59%)
-=====  ===============  ========================================  ================
+=====  ===============  =================================================  ==============  ================
+rail   drop (est.)      worst point                                        position (um)   left to the chip
+=====  ===============  =================================================  ==============  ================
+VDD    17.9 mV (2.56%)  clkbuf_leaf_260_clk                                (118.4, 204.4)  3.1 mV (0.44%)
+VSS    16.3 mV (2.32%)  u_rhs_buffers.u_rhs_a_bank[1].wdata_q[92]$_DFF_P_  (28.5, 221.4)   4.7 mV (0.68%)
+=====  ===============  =================================================  ==============  ================
 
 Both drops rest on the macro power of section 9.2. Feed points other than
 those of section 9.1 change them.
@@ -556,20 +580,22 @@ south edge. Shift runs with scan_mode and scan_en at 1, and with clk and pclk
 driven in phase from one 100 MHz tester clock. Every port then has a budget of
 3.0 ns each way against the mean arrival of its clock.
 
-The following table gives the timing of the shift mode [S3].
+The following table gives the timing of the shift mode [S5].
 
 =========================  =========  =========  =========
 figure                     SS         TT         FF
 =========================  =========  =========  =========
-setup slack                460.6 ps   545.5 ps   592.7 ps
-hold slack                 21.2 ps    12.0 ps    7.5 ps
-setup slack at scan_out    6.53 ns    6.66 ns    6.72 ns
-recovery slack of rst_n    225.3 ps   385.6 ps   473.9 ps
+setup slack                453.9 ps   541.4 ps   590.0 ps
+hold slack                 26.9 ps    18.5 ps    12.0 ps
+setup slack at scan_out    6.52 ns    6.66 ns    6.72 ns
+recovery slack of rst_n    230.6 ps   388.9 ps   476.2 ps
 =========================  =========  =========  =========
 
-The worst hold is a chain step, from u_hgt_out.hgt_tdata[59] to the SI pin of
-u_hgt_out.fifo_data[5][23]. The worst setup is a configuration crossing,
-which keeps its bound of 714 ps in shift mode.
+The worst hold at TT and FF is a chain step, from u_frontend.quotient_y[4] to
+the SI pin of u_frontend.partial_01[1][19]. At SS it is a data path of the
+solver, from u_solver.e_next[2][69] to u_solver.e_cur[2][69]. The worst setup
+is a configuration crossing (u_apb_regs.held_config[218] to
+u_cdc.live_config[218]), which keeps its bound of 714 ps in shift mode.
 
 The following table gives the chains as ``make scan_table``
 (scripts/scan_table.tcl) traces them on the final database, from each
