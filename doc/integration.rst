@@ -271,8 +271,13 @@ ff      147.98   144.15    3.83        3.00
 ======  =======  ========  ==========  =====
 
 The view asks the top for more hold time at det_valid than the block needs, so
-the miss errs to the safe side. It stands among the open items of sign-off
-(views_check) and has not been diagnosed.
+the miss errs to the safe side. A sweep over the whole hold table (``make
+view_arc_sweep``, run record timing-view-arc) shows every entry of the falling
+table shifted by 3.8 ps at ff and 4.8 to 5.3 ps at tt, and the rising table
+equal to the block. The shift stays without derates, and the worst falling
+path meets no path exception and no case analysis. Its cause inside the timing
+model writer was not found. The item stands among the open items of sign-off
+(views_check).
 
 The following table gives the insertion delay that each view carries, from
 the clock pin to the earliest and latest register and macro clock pin, rise
@@ -361,7 +366,8 @@ analysed.
 ---------
 
 The margin between the outline and the core holds no cell. On the layout of
-S5 the pin wires run in it on M2 to M7 up to the outline. The nearest wires
+S5 the pin wires run in it on M2 to M7 up to the outline (``make
+edge_clearance`` on the final database of S5). The nearest wires
 and vias of other nets lie 0.84 to 0.86 um from the outline on M3 to M5,
 1.0 um on M6 and 1.4 to 1.5 um on M2 and M7, and the supply straps on M8 and
 M9 end at least 1.9 um inside it. The abstract obstructs all of them, so the

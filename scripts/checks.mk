@@ -147,3 +147,15 @@ view_arc_sweep: scripts/view_arc_sweep.tcl
 	  $(LAYOUT) -log $(LOG_DIR)/view_arc_sweep.log scripts/view_arc_sweep.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LOG_DIR)/view_arc_sweep.log; exit 1; }
 	@cat $(BUILD_DIR)/views_check/sweep_$(SWEEP_PORT)_$(VIEW_CORNER)_$(SWEEP_DERATES).rpt
+
+# ---------------------------------------------------------------- edge clearance
+# Nearest signal and supply shapes to the outline, per layer, for the
+# integration notes.
+.PHONY: edge_clearance
+EDGE_DB ?= $(BUILD_DIR)/11_final.odb
+
+edge_clearance: $(EDGE_DB) scripts/edge_clearance.tcl
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(EDGE_DB) $(LAYOUT) -log $(LOG_DIR)/edge_clearance.log scripts/edge_clearance.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/edge_clearance.log; exit 1; }
+	@sed -n '/^die /,$$p' $(LOG_DIR)/edge_clearance.log
