@@ -158,7 +158,14 @@ fixed.
   port can show it, and the sign-off testbench may not look inside the
   design. The project's access runs count the accesses of every bank and
   kill both.
-* The cell count (111,297 synthesized, 129,177 routed) is above the planned
+* The cell count (111,297 synthesized, 129,907 routed at 0d223c3) is above the planned
   80,000 and near the size that one sign-off run fits on this machine.
 * Only the front end, builder, height stream and attribute extractor have unit
   clock gates; the sequencer and crossing logic run on the free clock.
+* The falling det_valid hold arc of the FF and TT timing views is 3.8 and
+  5.3 ps tighter than the block's own timing over the whole table, for a cause
+  in the timing model writer that was not found (run record timing-view-arc).
+  The top then spends hold margin on that input that the block does not need.
+* The trunks are not kept on M6 and M7 alone (3.245 um and 41 vias on 16 of
+  166 nets) and are not double-spaced at four router tapers (run record
+  trunk-layers).

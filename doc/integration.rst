@@ -240,7 +240,8 @@ run the proof, so the proof must have run on the same netlist first.
 The checks ran in S5 [VC], on the views that the run wrote from its final
 database. The abstract, SDC and file checks passed. The Liberty check passed
 at ss and failed at tt and ff on one arc (below), so ``make views_check``
-failed. ``make views_check_bad`` was not run on this layout. Paths through an
+failed. ``make views_check_bad`` passed on the build of S5: each check failed
+on its bad input for the reason that the input was made for. Paths through an
 SRAM rest on its typical model, so their figures are estimates.
 
 The following table gives, for each port group, the largest difference
