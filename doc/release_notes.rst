@@ -1,0 +1,182 @@
+.. ======================================================================
+.. release_notes.rst
+.. Release 1.0 of the culebra_tru block
+.. ======================================================================
+
+=============================
+Culebra-TRU release 1.0 notes
+=============================
+
+1. Release
+==========
+
+Release 1.0 hands over the topography reconstruction unit ``culebra_tru``, a
+flat ASAP7 block at 1,400 MHz with a 100 MHz APB clock and 31 SRAM macros, as
+a block owner's repository. It is the commit that adds these notes to the
+main branch. Its layout is the one built from commit 0d223c3: no file that
+the flow or the sign-off configuration reads (rtl, model, tests, tb,
+constraints, flow, the Makefile, the make includes and synthesis script of
+tools/, signoff/culebra_tru.toml and its limits and power files) has changed
+since. The later commits add reports, run records, documents and two report
+scripts.
+
+The sign-off command gives SIGNOFF PASS on this layout, with and without the
+release bars. Three of the project's own checks stay open (section 4), so the
+block is released with those items listed and is not fully signed off in the
+project's own terms.
+
+2. Contents
+===========
+
+The following table lists what the release contains.
+
+====================  ===============================================================
+folder                contents
+====================  ===============================================================
+rtl/                  the frozen RTL (freeze at dc19f85, runs/rtl-freeze.rst)
+model/                the bit-accurate reference model and its case generator
+tb/, tests/           the top-level testbench, unit testbenches and test inputs
+constraints/          SDC of the flow, func, shift and view modes
+flow/                 the layout scripts and settings, floorplan to hand-off views
+scripts/              own checks and reports, each check with a bad input
+signoff/              the sign-off configuration, locked limits and open rows
+tools/                the tool-specific make include, synthesis script and notes
+doc/                  specification, interface, design review, integration notes
+runs/                 the records of every run that decided something
+.ci/run               the landing checks
+====================  ===============================================================
+
+The hand-off views are not committed. ``make views_handoff`` rebuilds them
+from the routed database into build/culebra_tru/views: the abstract LEF,
+Liberty and SPEF at SS, TT and FF, the SDC, the routed netlist and the merged
+GDS, with a MANIFEST of their sizes and sha256. The build of 0d223c3 gave the
+following checksums.
+
+===============  ================================================================
+file             sha256
+===============  ================================================================
+culebra_tru.v    fec93a1d29db3739ea693b3ea48d0f73b8167adbc49655749233b4fdc8ddaebf
+culebra_tru.gds  45b81015bc639f9499a2ffc45efa7febef565262f91d8ef9f3693b2518249a72
+culebra_tru.lef  548ed042a96c625d92a3a12037ffd282d0ade909c14a0d7504d3e4983578aa19
+===============  ================================================================
+
+doc/integration.rst gives the chip team the pin table, clocks, power, static
+drop, scan, resets, SRAMs and the results of each view check.
+
+3. Sign-off
+===========
+
+The following table lists the whole sign-off runs on which the release rests.
+Both ran in a clean clone of 0d223c3 with an empty build folder at first.
+
+=====================  ==================================================  ==============================================
+run                    command                                             verdict
+=====================  ==================================================  ==============================================
+fifth-signoff          ``make signoff SIGNOFF_CORES=10                     SIGNOFF PASS, 28 checks; own checks
+                       SIGNOFF_ARGS=--record``, 91 min                     check_rules and views_check fail (listed)
+release-signoff        ``signoff run signoff/culebra_tru.toml --release    SIGNOFF PASS, 29 checks, record equal
+                       -v -j 10``, on the build of fifth-signoff, 87 min
+=====================  ==================================================  ==============================================
+
+The records are runs/fifth-signoff.rst and runs/release-signoff.rst, with
+their output lines in runs/excerpts. The release run's last line was::
+
+    SIGNOFF PASS culebra_tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No sign-off row stands in signoff/pending, so the release bars found nothing
+open. The notes of the run on what its checks leave out (a DRC deck run on
+203 of 1,015 windows, no device-level LVS on ASAP7, 999 equivalence points
+by simulation, typical-only SRAM views) are listed in
+runs/release-signoff.rst.
+
+4. Targets
+==========
+
+The following table gives the main targets of the specification and the
+figures of the two runs above.
+
+===========================  =====================================  ============================================  ======
+target                       specification                          release figure                                state
+===========================  =====================================  ============================================  ======
+clk setup at SS              714 ps, 5% OCV, 25 ps uncertainty      +15.2 ps                                      met
+hold at FF                   8 ps uncertainty                       +12.0 ps                                      met
+shift mode                   100 MHz                                +230.6 ps setup, +12.0 ps hold                met
+tile time                    at most 65,536 cycles                  59,551 cycles                                 met
+V-cycle x lanes              at most 60,000                         56,996                                        met
+clk insertion and skew       at most 380 ps and 60 ps               306.9 ps and 30.1 ps (sign-off, SS)           met
+port register skew           within 30 ps of the mean clk arrival   15.3 ps                                       met
+static IR drop               at most 3% per rail                    2.56% (VDD), 2.32% (VSS)                      met
+power on the workload (TT)   reported                               270.2 mW, macros 212.8 mW (estimate)          shown
+DRC and routing              no marker                              0                                             met
+coverage                     90% lines and branches                 99.15% and 97.99%                             met
+mutants                      26 of 30, 14 of 20                     30 of 30, 18 of 20                            met
+equivalence                  synthesized and routed netlists        both proved with scan_en at 0                 met
+SLVT share                   at most 25% of cells                   17.0%                                         met
+size                         about 80,000 cells                     111,297 synthesized, 129,907 routed           over
+trunk layers                 no trunk wire below M6                 3.245 um and 41 vias on 16 of 166 nets        open
+trunk spacing                trunks double-spaced                   19 of 9,883 shapes at 0.032 um                open
+hand-off views               each within 2% or 3 ps of the block    det_valid falling hold, FF and TT             open
+===========================  =====================================  ============================================  ======
+
+5. Open items and known weaknesses
+==================================
+
+The following rows of signoff/pending are the project's own and stay open in
+this release.
+
+======================  ===========================================================================
+row                     item
+======================  ===========================================================================
+rule_checks             Trunk wire below M6, 3.245 um and 41 vias on 16 of 166 trunk nets, where
+                        the router steps aside by one M6 track through M4 and M5 beside supply
+                        stacks and pin landings. Double spacing of the trunks, 13 M6 and 6 M7
+                        shapes at one minimum spacing at four router tapers. Nine attempts are
+                        recorded in runs/trunk-layers.rst; a scripted trunk was not built.
+views_check             The falling det_valid hold arc of the FF and TT Liberty views reads 3.8
+                        and 5.3 ps more than the block's own timing, over the whole table. It
+                        errs to the safe side. The cause inside the timing model writer was not
+                        found (runs/timing-view-arc.rst).
+placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.421 ns). The
+                        routed design meets setup (+15.2 ps at sign-off).
+======================  ===========================================================================
+
+The following weaknesses are known and not fixed (doc/design_review.rst,
+section 3):
+
+* The block is over its planned size: 111,297 synthesized and 129,907 routed
+  cells against about 80,000 planned (specification, section 11.7). About
+  4,500 of the routed cells are hold delay cells at SRAM inputs, whose
+  typical-only view asks 50 ps of hold at every corner.
+* Mutants 94 and 109 (a stuck request on RHS bank A7 and on coarse bank 1)
+  survive in the sign-off draw. The project's access runs (``make
+  bench_access``) catch both.
+* Timing, power and drop figures through the SRAMs rest on their typical-only
+  views and are estimates.
+* The reconstruction error at the defaults is set by integer heights, about
+  0.7% of a plane's span.
+
+6. Rebuilding
+=============
+
+Every result rebuilds from a clean checkout. The build folder is build/,
+which may be a link to a larger disk. The following table gives the
+commands and their run times on this machine (15 cores, 47 GB).
+
+=================  ===============================================  =====================================  ============
+step               command                                          result                                 time
+=================  ===============================================  =====================================  ============
+landing checks     ``bash .ci/run`` with CI_CORES=4                 the checks of every landing            about 25 min
+whole run          ``make signoff SIGNOFF_CORES=10                  synthesis to GDS and views, the        91 min
+                   SIGNOFF_ARGS=--record``                          whole sign-off run, every own check
+layout             ``make final gds views_handoff``                 the layout and the views, 8 threads    about 6 min
+release bars       ``signoff run signoff/culebra_tru.toml           after ``make signoff``                 87 min
+                   --release -j 10 --out build/signoff_release``
+view checks        ``make views_check views_check_bad``             the view checks and their bad inputs   about 3 min
+integration        ``make integration_tables``                      pin, scan and macro tables             about 2 min
+power by corner    ``make power_corner POWER_CORNER=ss``            power on the workload at one corner    a few min
+view arc sweep     ``make view_arc_sweep VIEW_CORNER=ff``           det_valid hold table against block     about 2 min
+edges              ``make edge_clearance``                          nearest wires to the outline           about 1 min
+=================  ===============================================  =====================================  ============
+
+A whole sign-off run empties its output folder first, so two runs need two
+``--out`` folders and should not run at the same time.
