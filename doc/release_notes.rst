@@ -12,16 +12,18 @@ Culebra-TRU release 1.0 notes
 
 Release 1.0 hands over the topography reconstruction unit ``culebra_tru``, a
 flat ASAP7 block at 1,400 MHz with a 100 MHz APB clock and 31 SRAM macros, as
-a block owner's repository. It is the commit that adds these notes to the
-main branch. Its layout is the one built from commit 0d223c3: no file that
-the flow or the sign-off configuration reads (rtl, model, tests, tb,
-constraints, flow, the Makefile, the make includes and synthesis script of
-tools/, signoff/culebra_tru.toml and its limits and power files) has changed
-since. The later commits add reports, run records, documents and two report
-scripts.
+a block owner's repository. Release 1.0 is commit 7ff614e, which added these
+notes, tagged v1.0. Later commits add only run records and corrections to the
+documents. Its layout is the one built from commit 0d223c3. Since then
+only documents, run records, the tool notes, the wording of one row of
+signoff/pending and two report targets (``make view_arc_sweep`` and ``make
+edge_clearance``, added to scripts/checks.mk) have changed. No file under
+rtl, model, tb, tests, constraints or flow, no make include or synthesis
+script of tools/, and no sign-off configuration, limits or power file has
+changed.
 
 The sign-off command gives SIGNOFF PASS on this layout, with and without the
-release bars. Three of the project's own checks stay open (section 4), so the
+release bars, and with the release bars at 7ff614e itself. Three of the project's own checks stay open (section 4), so the
 block is released with those items listed and is not fully signed off in the
 project's own terms.
 
@@ -73,9 +75,11 @@ Both ran in a clean clone of 0d223c3 with an empty build folder at first.
 run                    command                                             verdict
 =====================  ==================================================  ==============================================
 fifth-signoff          ``make signoff SIGNOFF_CORES=10                     SIGNOFF PASS, 28 checks; own checks
-                       SIGNOFF_ARGS=--record``, 91 min                     check_rules and views_check fail (listed)
+                       SIGNOFF_ARGS=--record`` at 0d223c3, 91 min          check_rules and views_check fail (listed)
 release-signoff        ``signoff run signoff/culebra_tru.toml --release    SIGNOFF PASS, 29 checks, record equal
-                       -v -j 10``, on the build of fifth-signoff, 87 min
+                       -v -j 10`` at 0d223c3, on the build of
+                       fifth-signoff, 87 min
+release-signoff        the same at 7ff614e, on the same build, 95 min      SIGNOFF PASS, 29 checks, record equal
 =====================  ==================================================  ==============================================
 
 The records are runs/fifth-signoff.rst and runs/release-signoff.rst, with

@@ -1,11 +1,11 @@
 .. ======================================================================
 .. release-signoff.rst
-.. Release bars on the build of 0d223c3
+.. Release bars on the build of 0d223c3, twice
 .. ======================================================================
 
-=========================
-Release run of 0d223c3
-=========================
+===============================
+Release runs of release 1.0
+===============================
 
 1. Run
 ======
@@ -59,3 +59,17 @@ power, ir   the SRAM power is that of their Liberty and the stated macro
 mutants     survivors 94 and 109 (stuck SRAM requests), caught by the
             project's access runs
 ==========  ====================================================================
+
+4. Second run, at the release commit
+====================================
+
+The same command ran again with ``--out build/signoff_release2`` after the
+clone was checked out at commit 7ff614e, the commit that adds the release
+notes, on the same build. Between 0d223c3 and 7ff614e no input of the flow or
+of the sign-off configuration changed. It took 95 minutes on 10 cores, and
+its output lines are in runs/excerpts/release-7ff614e.txt. The verdict was::
+
+    SIGNOFF PASS culebra_tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every item and note of the two runs reads the same, apart from the name of
+the output folder.
