@@ -463,7 +463,7 @@ clock slew is 31.0 ps at TT [S5].
 
 pclk is asynchronous to clk in func mode. Every path between the two is
 bounded to 714 ps without clock latency, so the chip needs no phase relation
-between them (specification, section 10.4). In shift mode both come from one
+between them (specification, section 10.5). In shift mode both come from one
 tester clock, in phase at the pins.
 
 8. Resets

@@ -878,25 +878,121 @@ follows the same trunk rules.
 The tree is built by the layout tool's tree builder from the pin, with
 BUFx16f to BUFx4f buffers and a skew bound of 40 ps, and every net behind a
 clock gate is handed to it. The trunk rule is then put on every trunk net
-(166 on the current layout), and the router holds them to M6 and M7.
+(166 on the current layout). The trunk stage draws every trunk net (section
+10.2), and the router routes only the leaf nets and the rest of the design.
 
 Hold is repaired after the tree at both corners with a 5 ps margin, and once
-more on the extracted routes with 3 ps. The kit's delay cells (HB1xp67 to
+more on the extracted routes with 10 ps. The kit's delay cells (HB1xp67 to
 HB4xp67) are barred from every other step but serve these repairs, and the
 scan chains are put in order of the built tree ahead of them (section 14.1).
 Of the 5,654 delay cells and buffers that the repair adds, 4,484 serve SRAM
 inputs, since the SRAM view asks for 50 ps of hold at every corner
 (runs/hold-buffers.rst).
 
-The plan also asked for a trunk drawn by script down to the centre of the
-street and a spine along it, with its buffers placed by script. That was not
-built. The tree builder's tree meets the insertion and skew targets of
-section 10.3 at both corners without it, and a spine driven from one point
-would leave its far taps 60 to 90 ps later than the near ones, which the tree
-builder does not balance across separately built branches (a first estimate
-from the wire delay of 170 um of M6 on each side).
+10.2 Drawn trunks
+-----------------
 
-10.2 Clock gates
+The clock enters at the clk pin, on M7 at the centre of the north edge
+(x = 173.456 um, M7 column 2710), over the north macro row. The tree builder
+puts its root buffer at the top of the core in the macro channel nearest the
+pin, and its first levels fan out over the macro rows and into the street,
+where the unit and lane clock gates, the leaf buffers and the macros' clock
+pins lie. The gates and the macro pins face the street, so every trunk net
+ends in the street or in a macro channel. The trunk stage (flow/trunk.tcl)
+runs after the clock tree stage and ahead of global routing. It finds the
+trunk nets by query, walking from each clock port through buffers, inverters
+and clock gates, and takes every net that drives a clock buffer or inverter,
+whichever step made it. It then draws each of them as fixed wires and vias
+on the trunk tracks. The buffers stay where the tree builder placed them.
+Every cell on a trunk net is marked firm and not to be touched, so that later
+repair and legalization neither move nor resize it under its drawn stacks.
+
+The following table gives the tracks that carry trunks. Rows count M6 tracks
+and columns M7 tracks from 0 at 16 nm from the die's lower and left edges,
+both at a pitch of 64 nm.
+
+=====  ===========================  ======================================================
+layer  trunk tracks                 nearest other shapes
+=====  ===========================  ======================================================
+M6     rows k with k mod 5 = 2, 3   reserved row two pitches away (96 nm gap)
+M7     columns k with k mod 4 = 2   reserved column two pitches away (96 nm gap), except
+                                    the columns of the supply stacks, which are left out
+=====  ===========================  ======================================================
+
+The supply stacks stand under the M9 strap centres, on columns k mod 64 = 2
+(every 4.096 um), and over the macros also on columns k mod 16 = 2 (every
+1.024 um, the two nets in turn). These columns are left to the supply, and every other
+trunk column is 256 nm or more from a stack's M7 pad. The clk and pclk pins
+lie on columns 2710 and 2870, which are trunk columns and no stack columns.
+On M6 every stack has a 70 nm pad on a free row next to each rail, so the
+rows are read from the layout: the stage collects every supply shape, pin,
+blockage and cell pin on M6 and M7 and accepts a trunk box only where the
+Euclidean distance between its rectangle and the nearest shape of another
+net is 64 nm or more. Trunks already drawn count as such shapes, so double
+spacing holds by construction between trunks, to the stacks and to the
+reserved tracks. Rows 2 and 3 of a group are adjacent, so a trunk on one of
+them bars the other over its span. Before any trunk is drawn, 106 of the 688
+trunk rows in the street are free of stack pads over its whole width, and
+most others are barred only at a few columns.
+
+Each net is drawn as a bus on one M6 row with an M7 drop and an M6 stub to
+every pin whose stack lands on another row. The bus row is the free one
+nearest the median landing row of the net's pins. Each pin gets a column of
+its own, preferably on the side of the pin away from its cell's centre, and a
+drop lands at least two rows from the bus. A port on M7 drops straight from
+its pin. A change of row always runs on M7 and a change of column on M6, so no
+trunk needs a step of one track. Nets are drawn in order of their span, the
+smallest first, and every drop and stub is checked against all that is drawn
+or reserved, the stubs of the net's other pins included.
+
+The via stack at a cell pin climbs in one column with a short jog on each of
+M2, M4 and M6, because the vertical layers have different grids. V1 lands on
+the M1 pin strip at a middle M2 track of the row (81 to 189 nm above the
+row's lower edge, clear of the M2 rails), M2 jogs to one of the two nearest M3
+tracks, M3 to the nearest M4 track, M4 to an M5 track up to five tracks to
+either side, and M5 climbs to the landing row, where V5 meets the stub or the
+bus. A clock gate's CLK pin is on M2, so its stack starts with V2, and its
+GCLK output is an M1 strip like a buffer's. Every piece below M6 must lie
+within 0.2 um of its pin, which is the stack allowance of the trunk check,
+and a candidate outside it is dropped. Each piece is at least as long as the
+layer's minimum area needs. A stack keeps 36 nm on M2 and M3 and 48 nm on M4
+and M5 from supply shapes, cell pins and every other stack, its own net's
+included. Every pin's stack, landing and stub are reserved before any bus is
+drawn, so that no bus can take the few rows inside a pin's reach. A net whose
+pins cannot all be drawn stops the stage with an error, since the router
+would take it below M6.
+
+The router keeps only the LEF spacing from wires that it did not draw itself,
+so the stage also lays keep-out bands beside every trunk shape while the other
+nets route. A side band starts 49 nm from the shape and runs 56 nm past each
+of its ends, and an end band starts 52 nm ahead of an open line end. Both
+reach 64 nm, which bars the next track, and both lie outside the end-of-line
+rules of M6 and M7. A band is cut back wherever it would come within the
+minimum spacing of another shape or into the end-of-line zone (64 nm ahead,
+48 nm aside) of another trunk line end. The final stage removes the bands, so
+that extraction, the routing check and the GDS see the drawn trunks as
+ordinary fixed routing.
+
+The tree must meet the targets of section 10.4 at every corner. Insertion is
+the latest late arrival over every flop and macro clock pin, with the 5% late
+derate of the constraints, and skew is the spread of the late arrivals. The
+macro pins' load comes from the abstract SRAM view, so their arrivals are
+estimates. The following table gives these figures on the final layout
+(runs/clock-trunk.rst).
+
+============================  ======  ========  ========
+figure                        target  SS        FF
+============================  ======  ========  ========
+insertion, pin to the leaves  380 ps  349.3 ps  221.4 ps
+skew                          60 ps   40.1 ps   31.8 ps
+============================  ======  ========  ========
+
+The drawn trunk nets hold 15.07 mm of wire, 1.59 times their half
+perimeters. Against the routed tree of release 1.0 (343.0 ps and 39.2 ps at SS
+on the final layout of 0d223c3), the drawn trunk adds about 6 ps of
+insertion at SS.
+
+10.3 Clock gates
 ----------------
 
 Each unit and each solver lane has one clock gate (``tru_clock_gate`` around
@@ -906,7 +1002,7 @@ Every net behind a gate is handed to the tree builder. A gate and its buffers
 put about 100 ps more on a gated flop than on a macro pin fed from the same
 tap, so the macro pins and the ungated leaves get matching delay.
 
-10.3 Targets
+10.4 Targets
 ------------
 
 The tree must meet the following targets at every corner. They are measured
@@ -923,7 +1019,7 @@ port registers                   within 30 ps of the mean clk arrival
 clock uncertainty                25 ps setup, 8 ps hold, both clocks
 ===============================  ==========================================
 
-10.4 Timing modes
+10.5 Timing modes
 -----------------
 
 Sign-off times two modes, and the flow a third set of constraints. The
@@ -1344,7 +1440,9 @@ sites free. Filler cells without devices may go into them later.
 A trunk net is a clock net that drives a clock buffer or inverter, whatever
 else it drives. The rule file limits these nets to M6 and M7 in global
 routing and defines a rule with twice the minimum spacing on both layers
-(0.064 um), which the tree step assigns to every trunk net.
+(0.064 um), which the tree step assigns to every trunk net. The trunk stage
+then draws every trunk net on trunk tracks with its via stacks (section
+10.2), so the router routes none of them.
 
 13.3 Reserved tracks
 --------------------
@@ -1375,32 +1473,29 @@ reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
 
 ``make check_rules`` runs the three checks on the final database, and each
 must read zero. The following table gives the checks, their bad inputs and
-their figures on the final layout of commit 0d223c3.
+their figures on the final layout of the drawn trunk (runs/clock-trunk.rst,
+version 7).
 
 =================================  =====================================  ============================
 check                              bad input (must fail)                  figure
 =================================  =====================================  ============================
-scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,750 padded cells
-scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        3.245 um and 41 vias below
-                                                                          M6 on 16 of 166 nets
-                                   a wire one minimum spacing beside a    13 of 5,860 trunk shapes on
-                                   trunk on M6                            M6 and 6 of 4,023 on M7
-                                                                          under 0.064 um, 0.032 um at
+scripts/check_padding.tcl          a flop copy against a padded side      0 of 79,783 padded cells
+scripts/check_trunk_layers.tcl     a 10 um M4 piece on a trunk net        0 um and 0 vias below M6 on
+                                                                          166 trunk nets
+                                   a wire one minimum spacing beside a    0 of 5,541 trunk shapes on
+                                   trunk on M6                            M6 and 0 of 3,339 on M7
+                                                                          under 0.064 um, 0.066 um at
                                                                           the least
-scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,396,989 shapes
+scripts/check_reserved_tracks.tcl  an M7 wire on a reserved track         0 of 7,443,945 shapes
 =================================  =====================================  ============================
 
 The trunk check takes every clock net that drives a buffer or inverter as a
 trunk, and counts wire below M6 except within 0.2 um of one of the net's pins,
-which is the via stack at the pin. The pieces it still counts are of two
-kinds. Most are steps of one M6 track, which the router makes through M5 and
-0.1 um of M4, because a trunk one track from a supply stack pad or a signal
-wire must leave its track, and two V6 cuts one M6 pitch apart at the same x
-break the cut spacing. The others are landings 0.25 to 0.45 um from a clock
-buffer pin, where the M6 tracks over the pin are taken by the buffer's own
-output trunk, another trunk or a reserved track. runs/trunk-layers.rst
-records nine attempts to remove them, none of which was kept. The miss is
-open.
+which is the via stack at the pin. Before the trunk stage the router made two
+kinds of such pieces: steps of one M6 track through M5 and M4 beside supply
+stack pads and signal wires, and landings 0.25 to 0.45 um from clock buffer
+pins (runs/trunk-layers.rst). The drawn trunk has neither, because a change
+of row runs on M7 and every stack is drawn inside its pin's reach.
 
 The same script measures the double spacing of the trunks. Every trunk wire
 on M6 and M7, and every M6 or M7 enclosure of a trunk via, must keep twice the
@@ -1417,30 +1512,9 @@ fails on any short shape, and on a layer without trunk shapes.
 ``make check_trunk_spacing_bad`` adds a 1 um M6 wire of a new net one minimum
 spacing above the longest M6 piece of clknet_0_clk
 (tests/cases/trunk_spacing_bad.tcl) and passes only if the check lists that
-wire short exactly once, against that trunk.
-
-On the final layout the short shapes lie in the four places of the following
-table. Each place keeps the minimum spacing, so the router and sign-off
-report no violation there.
-
-=============================================  =====  ================  ==============================  =======
-trunk net                                      layer  place (um)        nearest neighbour               spacing
-=============================================  =====  ================  ==============================  =======
-clknet_6_16__f_clk and clknet_6_19__f_clk      M6/M7  247.4, 204.2      each other, signal wires and a  0.032
-                                                                        reserved-track blockage
-clknet_7_7__f_clk                              M6     123.0, 194.4      VSS via stack                   0.032
-clknet_2_1__f__030400_                         M6     295.1, 145.8      VSS via stack                   0.032
-clknet_3_1__f__030409_                         M6     41.3, 161.6       reserved-track blockage         0.032
-=============================================  =====  ================  ==============================  =======
-
-Every trunk net carries the rule clock_trunk (0.064 um on M6 and M7). Where
-the router cannot keep it, it draws the wire on the default rule as a taper
-and says so in its log (DRT-9919, DRT-9920), and each place lies at such a
-taper. Three of them are the via stack above a clock buffer pin. The first
-lies where the ECO stage's incremental route, which adds the presetn
-buffer, moved two trunks. The router's own check judges a taper at the LEF
-spacing, so the rule steers the routes but is not checked as a fault. The
-miss is open.
+wire short exactly once, against that trunk. The drawn trunk keeps the
+spacing by construction from everything that exists when it is drawn, and the
+keep-out bands of section 10.2 keep the router's wires away.
 
 The project's own scripts also measure the following figures, each with a
 bad input on which it must fail.
