@@ -239,13 +239,14 @@ scan_shift_bad: $(BUILD_DIR)/11_final.odb scripts/scan_cut.tcl
 	else echo "scan shift failed, but not on chain 7 alone"; exit 1; fi
 
 # ---------------------------------------------------------------- clock tree and routing
-.PHONY: cts groute route eco final gds routed_picture views
+.PHONY: cts trunk groute route eco final gds routed_picture views
 
 ROUTE_FLOW := flow/corners.tcl flow/clock_figures.tcl flow/stage_report.tcl
 STAGE_SDC  := $(SDC_FILES) constraints/$(DESIGN).scan.sdc
 
 $(eval $(call stage,cts,8_cts.odb,flow/cts.tcl,$(BUILD_DIR)/7_stitch.odb flow/scan_reorder.tcl $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
-$(eval $(call stage,groute,9_groute.odb,flow/grt.tcl,$(BUILD_DIR)/8_cts.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
+$(eval $(call stage,trunk,8_trunk.odb,flow/trunk.tcl,$(BUILD_DIR)/8_cts.odb flow/stage_report.tcl))
+$(eval $(call stage,groute,9_groute.odb,flow/grt.tcl,$(BUILD_DIR)/8_trunk.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,route,10_route.odb,flow/drt.tcl,$(BUILD_DIR)/9_groute.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,eco,10_eco.odb,flow/eco.tcl,$(BUILD_DIR)/10_route.odb $(STAGE_SDC) $(RULES) $(ROUTE_FLOW)))
 $(eval $(call stage,final,11_final.odb,flow/final.tcl,$(BUILD_DIR)/10_eco.odb flow/corners.tcl))

@@ -7,6 +7,18 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $build_dir/10_eco.odb
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- trunk keep-outs
+# The bands beside the drawn trunks served the router only.
+set keepouts 0
+foreach obstruction [$block getObstructions] {
+  if {[odb::dbBoolProperty_find $obstruction trunk_keepout] ne "NULL"} {
+    odb::dbObstruction_destroy $obstruction
+    incr keepouts
+  }
+}
+puts "final: $keepouts trunk keep-out bands removed"
 
 # ---------------------------------------------------------------- fillers
 # Only the device-free fillers go in, because the padding sites beside the

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
-read_db $build_dir/8_cts.odb
+read_db $build_dir/8_trunk.odb
 set ::clock_tree_built 1
 read_flow_constraints
 source $kit_rc
