@@ -274,11 +274,11 @@ MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.
 gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/gds.sig: $(BUILD_DIR)/final.def flow/gds_merge.py FORCE
-	$(call signature,$(BUILD_DIR)/final.def flow/gds_merge.py $(KIT_GDS),)
+	$(call signature,$(BUILD_DIR)/final.def flow/gds_merge.py $(KIT_GDS),$(DESIGN))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sig
 	@mkdir -p $(LOG_DIR)
-	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd out_file=$@ \
+	klayout -zz -rd def_file=$(BUILD_DIR)/final.def -rd out_file=$@ -rd lib_name=$(DESIGN) \
 	  -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
 	  -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd "gds_files=$(KIT_GDS)" -rd allow_empty=fakeram \

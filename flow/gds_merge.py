@@ -42,4 +42,15 @@ if missing:
     sys.exit(1)
 print("gds_merge: %d cells, empty by design: %s" % (layout.cells(), " ".join(empty)))
 
-layout.write(out_file)
+# ---------------------------------------------------------------- write
+# The writer would stamp the time of the run into every BGNLIB and BGNSTR
+# record and take the library name from the last kit GDS read, so both are
+# set here to keep the file the same from one build to the next.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_libname = lib_name
+save.gds2_write_timestamps = False
+save.gds2_write_cell_properties = False
+save.gds2_write_file_properties = False
+layout.write(out_file, save)
+print("gds_merge: library %s written without time stamps" % lib_name)
