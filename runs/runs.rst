@@ -32,6 +32,7 @@ fifth-signoff      0d223c3  sign-off   +15.2            0       +12 FF   0      
 timing-view-arc    0d223c3  views      --               --      --       --        --       19,993.1       129,907
 release-signoff    0d223c3  release    +15.2            0       +12 FF   0         0        19,993.1       129,907
 release-signoff    7ff614e  release    +15.2            0       +12 FF   0         0        19,993.1       129,907
+gds-repeat         ff380b0  GDS        +10.6            0       +12 FF   0         0        --             --
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
