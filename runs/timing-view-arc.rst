@@ -63,3 +63,130 @@ The cause inside the timing model writer was not found. The view asks 3.8 ps
 (FF) and 5.3 ps (TT) more hold at det_valid than the block needs, which is
 pessimistic for the top: it costs the top hold margin on one input, and
 hides no miss. The check is left failing at FF and TT and the item is listed.
+
+4. Cause
+========
+
+The block was rebuilt from RTL at the commit of this record with four
+threads, and the views were written by ``make views_handoff``. Two scratch
+sessions at FF and TT then timed the falling det_valid hold path stage by
+stage: one set up as flow/views.tcl sets up the view (this corner's
+libraries alone, extraction, SPEF written and read back), the other as the
+block side of scripts/check_views_lib.tcl (the view's SPEF read). The view
+log reads the fifteen FF libraries and no other corner. Both sessions strip
+set_driving_cell through the view constraints and leave det_valid at zero
+slew, so neither counts a driver or an input transition into the arc.
+
+The two sessions agree to 0.001 ps at every pin. The following table gives
+the FF figures of the block's worst falling path, det_valid to det_valid_q
+through the input buffer, one AND2 and the HB3xp67 hold cell.
+
+==========================================  =============  ============
+figure at FF, in ps                         view session   block session
+==========================================  =============  ============
+input106 (BUFx6f_ASAP7_75t_SL), with wire   7.908          7.908
+_157571_ (AND2x2_ASAP7_75t_L), with wire    14.693         14.693
+hold23544 (HB3xp67_ASAP7_75t_R), with wire  30.724         30.724
+falling data at the flop, from the port     53.326         53.326
+data slew at D                              11.916         11.916
+clock at det_valid_q CLK                    191.252        191.252
+clock slew at CLK                           20.217         20.217
+hold of SDFHx1_ASAP7_75t_L                  6.226          6.226
+required at det_valid, fall                 144.152        144.152
+required at det_valid, rise                 143.063        143.063
+==========================================  =============  ============
+
+The hold figure is the fall constraint of the flop's unconditioned
+hold_rising table in the FF LVT library at those two slews, which gives
+6.226 by hand interpolation as well. The two tables conditioned on SE low give 6.217 and
+4.962, so the largest is taken. At TT the sessions also agree, with 169.933
+and 172.342 ps at the port.
+
+The shift therefore comes from the model writer alone, in either session.
+It writes the falling arc from another endpoint than the block's worst one.
+With the hold cell of det_valid_q disabled the model still gives 147.98 ps,
+and with the second AND2 of the det_valid cone disabled it gives 144.15 ps,
+the block's figure. That AND2, _157581_ (AND2x2_ASAP7_75t_L), has det_valid
+on both inputs, on B through _157571_ and on A through _126568_, and drives
+port_valid through the HB1xp67 hold cell hold22452. The block reads that
+path as follows.
+
+::
+
+   5.857    0.084  194.692 v _157581_/B (AND2x2_ASAP7_75t_L)
+   6.635   19.729   15.823  210.516 v _157581_/Y (AND2x2_ASAP7_75t_L)
+           21.815    3.210  213.725 v hold22452/A (HB1xp67_ASAP7_75t_R)
+   0.619    8.263   17.346  231.072 v hold22452/Y (HB1xp67_ASAP7_75t_R)
+            8.264    0.034  231.106 v u_frontend.port_valid$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                     6.760  200.246   library hold time
+                             30.860   slack (MET)
+
+The stage where the model and the block part was found by derating one
+instance at a time on the early side and reading the change of both. The
+model follows the block on every stage of the path but _157581_, whose
+falling B to Y arc it counts at 9.76 ps against the block's table value of
+16.656 ps (0.98 against 1.67 ps per 0.1 of derate, the model's linear from
+0.1 to 1.2). The following table gives the figures of the port_valid path at
+FF.
+
+===========================================  ============  =============
+figure at FF, in ps                          block         model writer
+===========================================  ============  =============
+input106, change at 0.5 derate               3.691         3.69
+_157571_, change at 0.5 derate               5.943         5.94
+_157581_ B fall to Y, underated              16.656        9.76
+wire _157581_/Y to hold22452/A, at 0.5       1.520         1.52
+hold22452, change at 0.5 derate              8.216         8.08
+hold of port_valid, change at 0.5            3.380         3.38
+required at det_valid through port_valid     141.147       147.98
+===========================================  ============  =============
+
+The hold cell changes a little less in the model because the edge that
+reaches it is a little sharper there.
+
+The arc that differs is that of a gate whose inputs carry one signal. The
+layout timer times such inputs as switching together by default, and both
+inputs of an AND2 falling together pull its output down sooner. The model
+writer applies this to _157581_, where the A input falls 3.1 ps after B, and
+the block's own times do not. Once A is brought ahead of B by derating
+_126568_, the block's figure follows A one for one, which it does not in the
+layout's order of arrival.
+
+With the timer set to time joint inputs one by one (tools/joint_inputs_off.tcl,
+see the tools notes, section Timing views), the model and the block agree on
+every entry of the table. The following lines are from ``make view_arc_sweep
+VIEW_CORNER=ff SWEEP_HOOK=tools/joint_inputs_off.tcl``.
+
+::
+
+  Hold arc of det_valid at ff, derates on, joint_inputs_off.tcl, in ps
+  axis   slew       view rise     block      diff   view fall     block      diff
+  data   0             142.86    142.86      0.00      144.15    144.15     -0.00
+  data   319.539       134.61    134.61     -0.00      111.34    111.34      0.00
+  clock  0             142.86    142.86      0.00      144.15    144.15     -0.00
+  clock  318.088       160.90    160.90      0.00      162.19    162.19     -0.00
+
+The same sweep at TT agrees to 0.00 ps on every entry as well. The following
+table gives the figures at the port in one session, at zero slew, under the
+timer's default, with _157581_ disabled, and with joint inputs timed one by
+one.
+
+=======================  ===============  ===============  ===============  ===============
+setting                  FF fall, view    FF fall, block   TT fall, view    TT fall, block
+=======================  ===============  ===============  ===============  ===============
+default                  147.98           144.15           175.24           169.93
+_157581_ disabled        144.15           144.15           169.93           169.93
+joint inputs one by one  144.15           144.15           169.18           169.18
+=======================  ===============  ===============  ===============  ===============
+
+The rising arc agrees in every row, 143.06 ps at FF and 172.34 ps at TT by
+default, 142.86 and 171.96 ps one by one. The record's earlier reading that
+the falling arc belongs to det_valid_q was taken from the block's worst path
+and does not hold for the model.
+
+No fix was committed, because the cause lies in the layout timer and not in
+the project's files. Timing joint inputs one by one in the view session
+alone makes the FF arc agree, but leaves the TT fall 0.75 ps under the
+block's default figure. It would have to be set in the check's block session
+as well, which changes the block's own hold figures by up to 0.75 ps. Which
+reading sign-off takes at _157581_ was not checked.

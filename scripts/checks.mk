@@ -135,18 +135,21 @@ hold_account: $(ACCOUNT_DB) scripts/hold_account.tcl
 # ---------------------------------------------------------------- view arc sweep
 # Hold table of one input in a timing view written in the same session,
 # against the block's own hold requirement at every slew of the table.
+# SWEEP_HOOK names a Tcl file of timer settings read before the model.
 .PHONY: view_arc_sweep
 SWEEP_PORT    ?= det_valid
 SWEEP_CLOCK   ?= clk
 SWEEP_DERATES ?= 1
+SWEEP_HOOK    ?=
+SWEEP_NAME    := sweep_$(SWEEP_PORT)_$(VIEW_CORNER)_$(SWEEP_DERATES)$(if $(SWEEP_HOOK),_$(basename $(notdir $(SWEEP_HOOK))))
 
-view_arc_sweep: scripts/view_arc_sweep.tcl
+view_arc_sweep: scripts/view_arc_sweep.tcl $(SWEEP_HOOK)
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/views_check
 	@VIEW_CORNER=$(VIEW_CORNER) SWEEP_PORT=$(SWEEP_PORT) SWEEP_CLOCK=$(SWEEP_CLOCK) SWEEP_DERATES=$(SWEEP_DERATES) \
-	  SWEEP_REPORT=$(BUILD_DIR)/views_check/sweep_$(SWEEP_PORT)_$(VIEW_CORNER)_$(SWEEP_DERATES).rpt \
+	  SWEEP_HOOK=$(SWEEP_HOOK) SWEEP_REPORT=$(BUILD_DIR)/views_check/$(SWEEP_NAME).rpt \
 	  $(LAYOUT) -log $(LOG_DIR)/view_arc_sweep.log scripts/view_arc_sweep.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LOG_DIR)/view_arc_sweep.log; exit 1; }
-	@cat $(BUILD_DIR)/views_check/sweep_$(SWEEP_PORT)_$(VIEW_CORNER)_$(SWEEP_DERATES).rpt
+	@cat $(BUILD_DIR)/views_check/$(SWEEP_NAME).rpt
 
 # ---------------------------------------------------------------- edge clearance
 # Nearest signal and supply shapes to the outline, per layer, for the

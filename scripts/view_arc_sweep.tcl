@@ -11,6 +11,7 @@ set view_dir $::env(VIEW_DIR)
 set port     $::env(SWEEP_PORT)
 set derates  [expr {[info exists ::env(SWEEP_DERATES)] ? $::env(SWEEP_DERATES) : 1}]
 set report   $::env(SWEEP_REPORT)
+set hook     [expr {[info exists ::env(SWEEP_HOOK)] ? $::env(SWEEP_HOOK) : ""}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -35,6 +36,12 @@ if {!$derates} {
     set_timing_derate $kind -early 1.0 $sram_masters
     set_timing_derate $kind -late  1.0 $sram_masters
   }
+}
+
+# A timer setting under test, read before the model is written, so that
+# the model and the block both run under it.
+if {$hook ne ""} {
+  source $hook
 }
 
 # ---------------------------------------------------------------- model
@@ -85,7 +92,7 @@ set_clock_uncertainty -hold 0 [all_clocks]
 set sweep_port [get_ports $port]
 set clock_port [get_ports [lindex $::env(SWEEP_CLOCK) 0]]
 set out [open $report w]
-puts $out "Hold arc of $port at $corner, derates [expr {$derates ? "on" : "off"}], in ps"
+puts $out "Hold arc of $port at $corner, derates [expr {$derates ? "on" : "off"}][expr {$hook eq "" ? "" : ", [file tail $hook]"}], in ps"
 puts $out [format "%-6s %-10s %9s %9s %9s   %9s %9s %9s" axis slew "view rise" "block" diff "view fall" "block" diff]
 foreach axis {data clock} index [list $data_index $clock_index] {
   foreach slew $index position [lsearch -all $index *] {
