@@ -145,7 +145,85 @@ The following table lists them.
      - Zero-start pass on the first pass of each tile and of each coarse visit.
      - Bench runs config and workload, with tiles of different heights back to back: pass.
 
-3. Known weaknesses
+3. Trunk review
+===============
+
+The design of the drawn trunk (specification, section 10.2) was reviewed
+against the requirements before it was committed, with concrete cases on
+the kit's geometry. The following table lists each case, what was changed,
+and the run that covers it. Version numbers refer to runs/clock-trunk.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - TR-1
+     - minor
+     - A narrow buffer (BUFx4f) may get its input's M5 to the right of its output's, so choosing the stub's side from the cell centre alone does not keep the two stubs apart.
+     - The side is a preference only. Every stub is checked at 64 nm against every other net's stub and stack, reserved or drawn, and the section says so.
+     - Version 7: 0 short trunk shapes on M6 and M7, 0 router violations.
+   * - TR-2
+     - minor
+     - A pin next to a supply stack column, or a macro clock pin, has no stated stack rule.
+     - Standard-cell pins only: a stack keeps 48 nm on M5 from the supply column wire and uses any of eleven M5 tracks inside the reach. No trunk net drives a macro pin on this layout. A net that cannot be drawn stops the stage (TR-9).
+     - Version 7: 166 of 166 nets drawn, 0 um below M6.
+   * - TR-3
+     - serious
+     - Eleven M5 tracks reach 240 nm from the M3 track, beyond the 0.2 um stack allowance, so a stack there would count as trunk wire below M6.
+     - Every piece below M6 is tested against the pin's reach and a candidate outside it is dropped. The section now says so.
+     - Trunk check on version 7: 0 um and 0 vias below M6.
+   * - TR-4
+     - moderate
+     - A bus that crosses supply columns finds few free rows, and the capacity was not derived.
+     - The rows are read from the layout: 106 of the 688 trunk rows in the street are free over its whole width before any trunk is drawn. A bus takes the free row nearest the median landing row, within 25 um.
+     - Version 7: every bus found a row.
+   * - TR-5
+     - serious
+     - A signal wire on the next row that starts 20 nm past a trunk's line end is 37.7 nm from it, legal for the router but short of 64 nm.
+     - Side bands run 56 nm past each end, so such a wire is at least 64 nm away. The distance is Euclidean between rectangles, as the trunk check measures it.
+     - Version 7: 0 of 5,541 M6 and 0 of 3,339 M7 trunk shapes under 64 nm, 0.066 um at the least.
+   * - TR-6
+     - minor
+     - Two pins of one net in abutting cells each take a column, so the second stub runs far.
+     - Not changed. Pins of one net do not share a drop, and their stubs keep 64 nm from each other (version 7). The drawn wire is 1.59 times the half perimeter, listed as a weakness.
+     - Version 7: clknet_5_5_0_clk (abutting driver and load) drawn; insertion 349.3 ps at SS.
+   * - TR-7
+     - minor
+     - The clk pin's column could be a supply stack column, and the root buffer's place was stated wrongly.
+     - The supply columns (k mod 64 = 2, and k mod 16 = 2 over the macros) and the clock pins' columns (2710 and 2870) are stated, and the root buffer lies in the macro channel nearest the pin.
+     - Version 7: both ports drawn straight down their columns.
+   * - TR-8
+     - moderate
+     - The budget did not say whether insertion is the latest or the mean arrival, nor how derates enter the skew.
+     - Insertion is the latest late arrival with the 5% late derate, and skew the spread of the late arrivals, as the own clock check measures them. Macro pin arrivals rest on the abstract SRAM view and are estimates.
+     - Own clock check on version 7: 349.3 and 40.1 ps at SS, 221.4 and 31.8 ps at FF; sign-off's clock check in runs/sixth-signoff.rst.
+   * - TR-9
+     - serious
+     - A net that the stage cannot draw would be routed by the router below M6 and at single spacing.
+     - The stage stops with an error on any net it cannot draw.
+     - Version 7: 0 nets not drawn. The stage's error path was not run on a bad input.
+   * - TR-10
+     - moderate
+     - Drops are not reserved, so a long drop of one net can take the column that another net's pin needs.
+     - Stacks, landings and stubs are reserved for every pin first. Nets are drawn smallest first, and each drop is checked against all that is drawn or reserved.
+     - Version 7: every net drawn. Version 6 (largest first, before own stubs were spaced) also drew every net.
+   * - TR-11
+     - moderate
+     - Hold buffers of the routed repair, and cells moved by legalization, can land under a drawn M2 or M3 jog and lose pin access.
+     - Not changed. The router reports any pin it cannot reach.
+     - Versions 6 and 7: 0 router violations after the routed repair and the ECO.
+   * - TR-12
+     - minor
+     - The wire ratio and the comparison with release 1.0 named no source.
+     - Both name their runs now (the stage report and the final layout of 0d223c3).
+     - Specification section 10.2.
+
+4. Known weaknesses
 ===================
 
 The following weaknesses were found by reasoning or by the checks and are not
@@ -163,9 +241,10 @@ fixed.
 * Only the front end, builder, height stream and attribute extractor have unit
   clock gates; the sequencer and crossing logic run on the free clock.
 * The falling det_valid hold arc of the FF and TT timing views is 3.8 and
-  5.3 ps tighter than the block's own timing over the whole table, for a cause
-  in the timing model writer that was not found (run record timing-view-arc).
-  The top then spends hold margin on that input that the block does not need.
-* The trunks are not kept on M6 and M7 alone (3.245 um and 41 vias on 16 of
-  166 nets) and are not double-spaced at four router tapers (run record
-  trunk-layers).
+  5.3 ps tighter than the block's own timing over the whole table, because the
+  timing model writer times the two det_valid inputs of one AND2 as switching
+  together (run record timing-view-arc, section 4). The top then spends hold
+  margin on that input that the block does not need.
+* The drawn trunk follows the tree builder's buffers. The plan's spine along
+  the street with buffers placed by script was not built, and the drawn wire
+  is 1.59 times the nets' half perimeter (run record clock-trunk).

@@ -41,7 +41,9 @@ Build 1 ran ``make final gds THREADS=4`` in a clean clone of be9893f with
 an empty build folder (10 min 48 s). Build 2 ran the same command in a
 second clean clone, of ff380b0, with a build folder of its own (13 min 0 s).
 The two commits differ in the merge alone, and in build 1 the merge was
-rerun at ff380b0 by ``make gds`` (4 min 4 s). The following table gives the
+rerun at ff380b0 by ``make gds`` (4 min 4 s). ff380b0 is be9893f with the
+change of the merge; the same change landed on main as 9b92241, after the
+trunk stage, so these builds hold the layout of release 1.0. The following table gives the
 checksums of the files that were compared.
 
 =====================================  ==========  ================================================================
