@@ -4,7 +4,7 @@
 # ======================================================================
 
 .PHONY: check_vt_share check_vt_share_bad check_outline check_outline_bad \
-        check_trunk_spacing_bad size_account
+        check_trunk_spacing_bad size_account trunk_bad
 
 # RULE_DB of the Makefile names the final database, so a copy can be
 # checked without rebuilding the layout.
@@ -59,6 +59,21 @@ check_trunk_spacing_bad: $(RULE_DB) $(RULES)
 	  grep -E '^trunk_spacing_bad:|^short .* wire trunk_spacing_bad |^FAIL trunk spacing' \
 	    $(LOG_DIR)/check_trunk_spacing_bad.log; \
 	else echo "check_trunk_layers failed, but not on the added wire alone"; exit 1; fi
+
+# Shows the trunk stage stopping on nets that it cannot draw: the stage
+# runs on a copy of the clock tree database whose root buffer is boxed in
+# by blockages.
+trunk_bad: $(BUILD_DIR)/8_cts.odb flow/trunk.tcl tests/cases/trunk_stage_bad.tcl
+	@mkdir -p $(BUILD_DIR)/trunk_bad $(LOG_DIR)
+	@BAD_SOURCE=$(BUILD_DIR)/8_cts.odb BAD_TARGET=$(BUILD_DIR)/trunk_bad/8_cts.odb \
+	  $(call layout,tests/cases/trunk_stage_bad.tcl,$(LOG_DIR)/trunk_bad_case.log)
+	@if BUILD_DIR=$(BUILD_DIR)/trunk_bad \
+	    $(LAYOUT) -log $(LOG_DIR)/trunk_bad.log flow/trunk.tcl > /dev/null 2>&1; then \
+	  echo "trunk stage passed a net that it could not draw"; exit 1; \
+	elif grep -q '^trunk: clk not drawn' $(LOG_DIR)/trunk_bad.log && \
+	     grep -q 'trunk nets could not be drawn' $(LOG_DIR)/trunk_bad.log; then \
+	  grep -E '^trunk:' $(LOG_DIR)/trunk_bad.log; \
+	else echo "trunk stage failed, but not on the clk root net"; exit 1; fi
 
 # ---------------------------------------------------------------- integration tables
 # The tables of the integration notes are written from the final database
