@@ -206,7 +206,7 @@ and the run that covers it. Version numbers refer to runs/clock-trunk.rst.
      - serious
      - A net that the stage cannot draw would be routed by the router below M6 and at single spacing.
      - The stage stops with an error on any net it cannot draw.
-     - Version 7: 0 nets not drawn. The stage's error path was not run on a bad input.
+     - Version 7: 0 nets not drawn. ``make trunk_bad``: with the clk root buffer boxed in by blockages, the stage stops and names clk and clknet_0_clk.
    * - TR-10
      - moderate
      - Drops are not reserved, so a long drop of one net can take the column that another net's pin needs.
