@@ -93,7 +93,24 @@ the top cell culebra_tru. The merge log of the new script ends with::
   gds_merge: 917 cells, empty by design: fakeram7_128x64 fakeram_256x128
   gds_merge: library culebra_tru written without time stamps
 
-5. Not checked
+5. At the drawn trunk
+=====================
+
+Two more clean builds ran at commit 3d37955, which holds the drawn trunk and
+the new merge. One was the flow part of the sixth sign-off run (8 threads),
+the other ``make final gds THREADS=4`` in a clone of its own. The following
+table gives their checksums, which are equal although the thread counts
+differ.
+
+===========  ================================================================
+file         sha256, both builds
+===========  ================================================================
+final.gds    e41acabd5125e4407b84f1854a5f24514b2ea1f034e6ead093e028713e257f30
+final.def    b4836e8b2c717c77e6b047624e8d5da35032f86c7f0328803ce97369198566ee
+final.v      6756fbddb2f1fbece8980561e00c84dbd5160be3ba6af454147d23b19093199b
+===========  ================================================================
+
+6. Not checked
 ==============
 
 The script was changed while build 1 ran, after make had read the old rule,
