@@ -16,25 +16,27 @@ the repository (section 4). The block measures 347.004 x 289.980 um on ASAP7,
 runs from clk (1,400 MHz) and pclk (100 MHz), and holds 31 SRAM macros of the
 kit's abstract fakeram kind, whose layout the chip supplies (section 11).
 
-The figures in these notes come from the runs in the following table. S5 is
-one ``make signoff`` from a clean checkout of commit 0d223c3, whose record
-landed at f823fa6. CC and VC are own checks that the same run ran after the
-sign-off command, and PC ran on a copy of its final database. The generated
-tables (GT) were written from that database and name it in their first lines.
-Each figure below carries the key of its run.
+The figures in these notes come from the runs in the following table. S6 is
+one ``make signoff`` from a clean checkout of commit 3d37955, the first run
+with the clock trunks drawn by script (specification, section 10.2). CC, VC,
+PC and GT ran on a second build of the same commit, whose final database,
+netlist and GDS have the same checksums as those of S6 and whose hand-off
+views match the MANIFEST of S6 file for file. PC read the workload activity
+written by S6. The generated tables (GT) name the commit of the database in
+their first lines. Each figure below carries the key of its run.
 
 ====  =======================================================  ===========================
 key   run                                                      gives
 ====  =======================================================  ===========================
-S5    fifth whole sign-off run, func and shift modes at SS,    timing, clock arrivals,
-      TT and FF (runs/, Fifth whole sign-off run)              power at TT, static drop
-CC    ``make check_clock`` on the final database of S5         clock insertion and skew
+S6    sixth whole sign-off run, func and shift modes at SS,    timing, clock arrivals,
+      TT and FF (runs/, Sixth whole sign-off run)              power at TT, static drop
+CC    ``make check_clock`` on the final layout of S6           clock insertion and skew
                                                                at SS and FF
-VC    ``make views_check`` on the views that S5 wrote from     checks of the hand-off
-      its final database                                       views
-PC    ``make power_corner`` on a copy of the final database    power at SS, TT and FF
-      of S5, with the workload activity written by S5
-GT    ``make integration_tables`` on the final database of S5  pin, scan and macro tables
+VC    ``make views_check`` on the hand-off views of the final  checks of the hand-off
+      layout of S6                                             views
+PC    ``make power_corner`` on the final layout of S6, with    power at SS, TT and FF
+      the workload activity written by S6
+GT    ``make integration_tables`` on the final layout of S6    pin, scan and macro tables
 ====  =======================================================  ===========================
 
 Figures that rest on the abstract SRAM model (typical corner only, with a 10%
@@ -238,12 +240,20 @@ run the proof, so the proof must have run on the same netlist first.
 4.5 Results
 -----------
 
-The checks ran in S5 [VC], on the views that the run wrote from its final
-database. The abstract, SDC and file checks passed. The Liberty check passed
-at ss and failed at tt and ff on one arc (below), so ``make views_check``
-failed. ``make views_check_bad`` passed on the build of S5: each check failed
-on its bad input for the reason that the input was made for. Paths through an
-SRAM rest on its typical model, so their figures are estimates.
+The checks ran on the views of the final layout of S6 [VC], which match the
+MANIFEST of S6 file for file. The abstract check passed, and so did the file
+check once ``make equiv_routed`` had proved the netlist. The Liberty check
+failed at every corner on the det_valid arcs, and the SDC check failed at ss
+on the port slacks (below), so ``make views_check`` failed. The item stands
+among the open items of sign-off (views_check).
+
+In ``make views_check_bad`` on the same views, the abstract, SDC and file
+checks each failed on their bad input for the reason that the input was made
+for. The Liberty check failed on both late arcs of hgt_tvalid, and also on the
+two det_valid arcs that the ss view misses without any change. Its bad-input
+target asks for exactly the two hgt_tvalid arcs, so it failed, and ``make
+views_check_bad`` with it. Paths through an SRAM rest on their typical model,
+so their figures are estimates.
 
 The following table gives, for each port group, the largest difference
 between an arc of the view and the same arc of the routed block, in ps. Each
@@ -254,60 +264,64 @@ group has no arc in either session (section 4.1).
 =========  =====  =====  =====  ==============================
 group      ss     tt     ff     largest of the three
 =========  =====  =====  =====  ==============================
-detector   0.95   5.30   3.83   det_valid hold, fall (tt)
-heights    0.85   0.44   0.53   hgt_tdata[126] late, rise (ss)
-records    0.69   0.42   0.48   att_data[56] late, rise (ss)
-apb        0.84   0.60   0.47   apb_prdata[18] late, rise (ss)
-scan       1.03   0.65   0.56   scan_out[0] late, fall (ss)
+detector   12.46  8.99   6.93   det_valid hold, fall (ss)
+heights    0.85   0.41   0.54   hgt_tdata[126] late, rise (ss)
+records    0.66   0.41   0.48   att_data[63] late, fall (ss)
+apb        0.78   0.65   0.42   apb_prdata[10] late, fall (ss)
+scan       1.10   0.53   0.60   scan_out[2] late, fall (ss)
 =========  =====  =====  =====  ==============================
 
-The falling hold arc of det_valid is the one arc beyond the limit of 2% or
-3 ps, whichever is larger. The following table gives it as the check reports
-it, in ps.
+The arcs beyond the limit of 2% or 3 ps, whichever is larger, are all of
+det_valid. The following table gives them as the check reports them, in ps.
 
-======  =======  ========  ==========  =====
-corner  view     block     difference  limit
-======  =======  ========  ==========  =====
-tt      175.23   169.93    5.30        3.40
-ff      147.98   144.15    3.83        3.00
-======  =======  ========  ==========  =====
+======  ===========  =======  =======  ==========  =====
+corner  arc          view     block    difference  limit
+======  ===========  =======  =======  ==========  =====
+ss      hold, fall   235.13   222.67   12.46       4.45
+ss      setup, rise  3.20     -1.67    4.87        3.00
+tt      hold, fall   185.95   176.96   8.99        3.54
+ff      hold, fall   157.39   150.46   6.93        3.01
+======  ===========  =======  =======  ==========  =====
 
-The view asks the top for more hold time at det_valid than the block needs, so
-the miss errs to the safe side. A sweep over the whole hold table (``make
-view_arc_sweep``, run record timing-view-arc) shows every entry of the falling
-table shifted by 3.8 ps at ff and 4.8 to 5.3 ps at tt, and the rising table
-equal to the block. The shift stays without derates, and the worst falling
-path meets no path exception and no case analysis. Its cause inside the timing
-model writer was not found. The item stands among the open items of sign-off
-(views_check).
+Each view asks the top for more hold time, and at ss for more setup time, at
+det_valid than the block needs, so the misses err to the safe side. The cause
+of the falling hold arc is known (run record Falling det_valid hold arc,
+section 4). The timing model writer times the two inputs of the AND2
+_157581_, which both carry det_valid, as switching together, and so counts
+its falling B to Y arc shorter than the block does. With joint inputs timed
+one by one, view and block agree on every entry of the hold table. No fix was
+committed, because the cause lies in the layout timer, so the item stays
+open. The rising setup arc at ss is new on this layout and was not traced to
+this cause.
 
 The following table gives the insertion delay that each view carries, from
 the clock pin to the earliest and latest register and macro clock pin, rise
 edge, in ps and without derates. The top balances its tree against these
 figures. They are taken without the driving cell that the func constraints
 put at each clock pin, so they lie below the figures of section 7. Derated,
-the latest arrival at ss lies 12.2 ps (clk) and 29.9 ps (pclk) below that of
+the latest arrival at ss lies 12.1 ps (clk) and 30.2 ps (pclk) below that of
 the clock check [CC]. With the derates applied, each figure equals the
 block's own latency within 0.01 ps.
 
 =====  ======  ========  ========  ==================
 clock  corner  earliest  latest    minimum period
 =====  ======  ========  ========  ==================
-clk    ss      268.12    315.07    703.41
-clk    tt      203.70    243.24    537.15
-clk    ff      166.11    203.78    522.04
-pclk   ss      108.50    120.28    1,013.66
-pclk   tt      86.64     95.16     693.84
-pclk   ff      73.93     81.11     513.04
+clk    ss      273.22    321.13    707.25
+clk    tt      207.80    246.17    541.84
+clk    ff      169.62    205.33    527.93
+pclk   ss      109.04    132.05    937.15
+pclk   tt      85.77     104.63    640.37
+pclk   ff      72.54     89.36     473.52
 =====  ======  ========  ========  ==================
 
 The minimum period of each view equals the one that the block's
-register-to-register paths give, uncertainty included, at every corner.
+register-to-register paths give, uncertainty included, within 0.12 ps at
+every corner.
 
 The abstract passed all 16 items. It measures 347.004 x 289.980 um like the
 die, holds 393 pins for the 393 ports in the five rows of the pin plan, with
 clk on M7 track 2710 and pclk on track 2870, and VDD and VSS on M9. Its
-158,559 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
+156,878 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
 all 1,356 reserved M7 tracks are open.
 
 The SDC holds 1,206 commands, all of SDC, and reads with no warning at any
@@ -318,29 +332,32 @@ every path group and port group, in ps.
 ======  ===========  ==========  ============  ===========  ================================================
 corner  clk setup    clk hold    pclk setup    pclk hold    largest difference from func
 ======  ===========  ==========  ============  ===========  ================================================
-ss      10.59        28.52       4,852.95      38.68        +0.90 (setup, detector inputs and height outputs)
-tt      111.05       19.17       5,214.33      23.41        +0.36 (clk ports, setup and hold)
-ff      151.62       12.39       5,411.86      14.52        +0.16 (pclk setup, APB inputs)
+ss      6.75         23.37       4,846.45      39.26        +7.32 (setup, scan ports)
+tt      104.63       18.63       5,211.42      23.32        -0.70 (clk setup, detector, height, record ports)
+ff      146.28       12.39       5,412.05      14.50        +0.72 (clk setup, detector, height, record ports)
 ======  ===========  ==========  ============  ===========  ================================================
 
-The worst clk setup slack at ss and the worst hold slack of each clock at
-every corner are those of internal paths and equal the func figures. The
-differences lie at the ports. They come from the reference registers of
-section 4.3 (u_sequencer.solve_time[7] for clk, u_apb_regs.apb_pslverr for
-pclk), where sign-off picks a register of its own at each corner. At every
-corner the worst port slacks read up to 0.90 ps better with the view SDC than
-with the func SDC.
+The differences lie at the ports. They come from the reference registers of
+section 4.3 (u_sequencer.cfg_a[189] for clk, u_apb_regs.captured_solve_time[19]
+for pclk), where the func SDC picks a register of its own at each corner. At
+tt and ff every difference lies within 0.72 ps. At ss nine items exceed the
+limit of 2 ps. These are setup of the scan ports by 7.32 ps, and by 2.23 to
+2.64 ps the setup and hold of the detector, height and record ports, the hold
+of the scan ports and the clk hold group. The view SDC reads better on each
+of them except the hold of the record ports. The worst clk setup slack at ss
+equals the func figure, and the pclk figures lie within 0.03 ps of it. The
+cause of the ss differences was not diagnosed.
 
 The view netlist is the flow's netlist, and the routed equivalence proved it
 with scan_out taken off (verdict EQUIVALENT, exit 0). The view GDS is the GDS
 that the sign-off configuration names. The following table gives both from
-the MANIFEST of the views, which names commit 0d223c3.
+the MANIFEST of the views, which names commit 3d37955.
 
 ===============  ================================================================
 file             sha256
 ===============  ================================================================
-culebra_tru.v    fec93a1d29db3739ea693b3ea48d0f73b8167adbc49655749233b4fdc8ddaebf
-culebra_tru.gds  45b81015bc639f9499a2ffc45efa7febef565262f91d8ef9f3693b2518249a72
+culebra_tru.v    6756fbddb2f1fbece8980561e00c84dbd5160be3ba6af454147d23b19093199b
+culebra_tru.gds  e41acabd5125e4407b84f1854a5f24514b2ea1f034e6ead093e028713e257f30
 ===============  ================================================================
 
 5. Placement
@@ -368,11 +385,11 @@ analysed.
 ---------
 
 The margin between the outline and the core holds no cell. On the layout of
-S5 the pin wires run in it on M2 to M7 up to the outline (``make
-edge_clearance`` on the final database of S5). The nearest wires
-and vias of other nets lie 0.84 to 0.86 um from the outline on M3 to M5,
-1.0 um on M6 and 1.4 to 1.5 um on M2 and M7, and the supply straps on M8 and
-M9 end at least 1.9 um inside it. The abstract obstructs all of them, so the
+S6 the pin wires run in it on M2 to M7 up to the outline (``make
+edge_clearance`` on the final layout of S6). The nearest wires and vias of
+other nets lie 0.80 um from the outline on M2 and M3, 0.86 um on M6 and M7
+and 0.96 um on M4 and M5, and the supply straps on M8 and M9 end at least
+1.9 um inside it. The abstract obstructs all of them, so the
 chip's router keeps the spacing of each layer to them outside the outline.
 Over the outline the chip may draw nothing on M1 to M9 except bus wires on the
 reserved tracks of section 5.3 and the bump connections to the M9 straps of
@@ -396,9 +413,9 @@ M7     vertical    x = 0.016 + 0.256 k  1,356   every fourth kit track from the
 A chip wire of the minimum width (0.032 um) may run on any of these tracks.
 No shape of the block comes nearer to such a wire than the minimum spacing of
 its layer (0.032 um, or 0.072 um for a block shape wider than 0.032 um). The
-reserved-track check of ``make check_rules`` finds none of the 7,396,989
-shapes on M6 and M7 of the layout of S5 nearer (specification, section
-13.4), and the abstract leaves the tracks open (section 4.2).
+reserved-track check of ``make check_rules``, run on the final layout of S6,
+finds none of the 7,443,945 shapes on M6 and M7 nearer (specification,
+section 13.4), and the abstract leaves the tracks open (section 4.2).
 
 6. Pins
 =======
@@ -427,7 +444,7 @@ centres along the edge, y on the west and east edges and x on the north and
 south edges. ``make pin_table``
 (scripts/pin_table.tcl) writes the table from the final database and the func
 constraints as sign-off reads them, and its log names any pin that lies off
-the track grid of its layer. On the layout of S5 none does [GT].
+the track grid of its layer. On the layout of S6 none does [GT].
 
 .. include:: integration/pin_table.rst
 
@@ -435,31 +452,40 @@ the track grid of its layer. On the layout of S5 none does [GT].
 =========
 
 clk and pclk each drive a tree that is built inside the block from its pin on
-the north edge. Sign-off [S5] takes the arrival at every register clock pin,
-macros and clock gates left out, midway between its early and late values. It
-gives their mean, the earliest and the latest, and the skew between these two.
-The clock check [CC] takes the late arrival, with the 5% derate, at every flop
-and macro clock pin, and gives the latest and the spread. It runs at SS and FF
-only.
+the north edge. The trunk nets of both trees, every net that drives a clock
+buffer or inverter, are drawn as fixed wires on M6 and M7, on the kit
+tracks whose index k, counted from 0 at the lower or left edge, has k mod 5 =
+2 or 3 (M6 rows) or k mod 4 = 2 (M7 columns). They keep clear of the reserved
+tracks of section 5.3 (specification, section 10.2), so the top need do
+nothing about them.
+
+Sign-off [S6] takes the arrival at every register clock pin, macros and clock
+gates left out, midway between its early and late values. It gives their
+mean, the earliest and the latest, and the skew between these two. The clock
+check [CC] takes the late arrival, with the 5% derate, at every flop and macro
+clock pin, and gives the latest and the spread. It runs at SS and FF only.
 
 The following table gives both at each corner, in ps.
 
 =====  ======  =========  =========  =========  =========  ===========  =========
 clock  corner  mean       earliest   latest     skew       latest [CC]  skew [CC]
-               [S5]       [S5]       [S5]       [S5]
+               [S6]       [S6]       [S6]       [S6]
 =====  ======  =========  =========  =========  =========  ===========  =========
-clk    SS      306.9      292.2      322.3      30.1       343.0        39.2
-clk    TT      231.8      219.4      248.4      29.0       --           --
-clk    FF      189.8      178.9      207.8      28.9       219.8        33.1
-pclk   SS      150.5      146.8      151.6      4.8        156.2        6.7
-pclk   TT      112.9      110.6      113.9      3.3        --           --
-pclk   FF      92.5       90.6       93.6       3.1        96.2         4.3
+clk    SS      308.6      295.2      327.1      31.9       349.3        40.1
+clk    TT      233.4      222.9      252.6      29.7       --           --
+clk    FF      191.4      179.2      210.8      31.5       221.4        31.8
+pclk   SS      158.8      146.1      160.1      14.0       168.8        18.6
+pclk   TT      119.9      109.3      121.1      11.9       --           --
+pclk   FF      98.7       88.9       100.0      11.1       105.0        14.6
 =====  ======  =========  =========  =========  =========  ===========  =========
 
 The mean arrival is the reference of every port budget and the delay that the
-chip's tree sees behind each clock pin. The port registers lie within 12.9 ps
-(SS), 14.0 ps (TT) and 15.3 ps (FF) of the mean clk arrival, and the worst
-clock slew is 31.0 ps at TT [S5].
+chip's tree sees behind each clock pin. The 370 clk registers at which a port
+path starts or ends lie within 11.3 ps (SS), 10.6 ps (TT) and 10.5 ps (FF) of
+the mean clk arrival, and the worst clock slew at a register is 31.3 ps at TT
+[S6]. The four earliest pclk arrivals are the flops of the synchronizers
+u_presetn_sync and u_clk_reset_sync, 7.7 to 12.7 ps ahead of the mean at SS.
+The other pclk registers lie within 2.2 ps of each other.
 
 pclk is asynchronous to clk in func mode. Every path between the two is
 bounded to 714 ps without clock latency, so the chip needs no phase relation
@@ -473,7 +499,7 @@ rst_n resets the clk domain and presetn the pclk domain. Both are active low,
 asserted asynchronously and released through two-stage synchronizers inside
 the block, so the chip can drive them from any source without synchronizing
 them. Their paths are bounded to 714 ps without clock latency. The worst
-recovery slack is 230.6 ps at SS, at the clk synchronizer behind rst_n [S5].
+recovery slack is 228.3 ps at SS, at the clk synchronizer behind rst_n [S6].
 
 Each reset must be held for the minimum length in the following table with
 its own clock running, because the synchronous resets behind its synchronizer
@@ -538,12 +564,12 @@ The following table gives the power on the testbench's sustained workload
 (four tiles, 322,908 clk cycles at 714 ps), in mW.
 
 ===============================  =======  =======  =======  =======
-figure                           SS [PC]  TT [S5]  TT [PC]  FF [PC]
+figure                           SS [PC]  TT [S6]  TT [PC]  FF [PC]
 ===============================  =======  =======  =======  =======
-total (est.)                     262.4    270.2    270.9    288.2
-macros (est.)                    212.9    212.8    212.9    212.9
-clock tree                       12.4     15.4     15.7     20.7
-leakage (est.)                   6.32     4.33     4.33     4.20
+total (est.)                     262.4    270.3    271.1    288.5
+macros (est.)                    212.8    212.8    212.8    212.8
+clock tree                       12.6     15.6     16.0     21.1
+leakage (est.)                   6.26     4.32     4.32     4.19
 leakage of the macros (est.)     4.00     4.00     4.00     4.00
 ===============================  =======  =======  =======  =======
 
@@ -553,29 +579,29 @@ total rests on the abstract model. The macro views exist at the typical corner
 only, which is why the macro rows are the same at every corner. The clock
 tree row holds the clock buffers and clock gates, and the clock pins of the
 flops count with the flops. The activity comes from a simulation without cell
-delays, so glitch power is left out [S5].
+delays, so glitch power is left out [S6].
 
 Sign-off reports power at TT only. The SS and FF columns come from
 scripts/power_corner.tcl, run as ``make power_corner POWER_CORNER=ss`` (and
-tt, ff) with POWER_ACTIVITY set to the activity file of S5 and POWER_DB to a
-copy of its final database. It loads that corner's libraries alone, extracts
-the parasitics and reads the activity of every pin (519,411 of 519,411
-annotated, as in sign-off). At TT it gives 0.3% more than sign-off with its
-own extraction, and the same leakage.
+tt, ff) with POWER_ACTIVITY set to the activity file of S6 and POWER_DB to
+the final database of the same layout. It loads that corner's libraries
+alone, extracts the parasitics and reads the activity of every pin (519,430 of
+519,430 annotated, as in sign-off). At TT it gives 0.3% more than sign-off
+with its own extraction, and the same leakage.
 
 9.3 Static drop
 ---------------
 
 The following table gives the worst static drop of the block's grid at 0.70 V,
-with the TT power of the workload and the feed points of section 9.1 [S5]. The
+with the TT power of the workload and the feed points of section 9.1 [S6]. The
 rest of the 3% on each rail is what the chip's grid and bumps may add.
 
-=====  ===============  =================================================  ==============  ================
-rail   drop (est.)      worst point                                        position (um)   left to the chip
-=====  ===============  =================================================  ==============  ================
-VDD    17.9 mV (2.56%)  clkbuf_leaf_260_clk                                (118.4, 204.4)  3.1 mV (0.44%)
-VSS    16.3 mV (2.32%)  u_rhs_buffers.u_rhs_a_bank[1].wdata_q[92]$_DFF_P_  (28.5, 221.4)   4.7 mV (0.68%)
-=====  ===============  =================================================  ==============  ================
+=====  ===============  ===================  ==============  ================
+rail   drop (est.)      worst point          position (um)   left to the chip
+=====  ===============  ===================  ==============  ================
+VDD    18.0 mV (2.57%)  clkbuf_leaf_260_clk  (118.4, 204.4)  3.0 mV (0.43%)
+VSS    17.2 mV (2.45%)  clkbuf_6_0__f_clk    (28.6, 225.2)   3.8 mV (0.55%)
+=====  ===============  ===================  ==============  ================
 
 Both drops rest on the macro power of section 9.2. Feed points other than
 those of section 9.1 change them.
@@ -588,22 +614,25 @@ south edge. Shift runs with scan_mode and scan_en at 1, and with clk and pclk
 driven in phase from one 100 MHz tester clock. Every port then has a budget of
 3.0 ns each way against the mean arrival of its clock.
 
-The following table gives the timing of the shift mode [S5].
+The following table gives the timing of the shift mode [S6].
 
 =========================  =========  =========  =========
 figure                     SS         TT         FF
 =========================  =========  =========  =========
-setup slack                453.9 ps   541.4 ps   590.0 ps
-hold slack                 26.9 ps    18.5 ps    12.0 ps
-setup slack at scan_out    6.52 ns    6.66 ns    6.72 ns
-recovery slack of rst_n    230.6 ps   388.9 ps   476.2 ps
+setup slack                457.2 ps   543.2 ps   591.2 ps
+hold slack                 22.9 ps    18.8 ps    11.9 ps
+setup slack at scan_out    6.54 ns    6.66 ns    6.73 ns
+recovery slack of rst_n    228.3 ps   386.2 ps   473.4 ps
 =========================  =========  =========  =========
 
-The worst hold at TT and FF is a chain step, from u_frontend.quotient_y[4] to
-the SI pin of u_frontend.partial_01[1][19]. At SS it is a data path of the
-solver, from u_solver.e_next[2][69] to u_solver.e_cur[2][69]. The worst setup
-is a configuration crossing (u_apb_regs.held_config[218] to
-u_cdc.live_config[218]), which keeps its bound of 714 ps in shift mode.
+The worst hold at SS is the first step of chain 9, from scan_in[9] to the SI
+pin of u_solver.g_lane[3].u_lane.stage1_height[2][0]. At TT it is a chain
+step, from u_solver.g_lane[3].neighbour_valid to the SI pin of
+u_solver.g_lane[3].coarse_half[4]. At FF it is a data path of the solver,
+from u_solver.g_lane[3].u_lane.result[123] to
+u_solver.u_fine_bank[3].wdata_q[123]. The worst setup is a configuration
+crossing (u_apb_regs.held_config[218] to u_cdc.live_config[218]), which keeps
+its bound of 714 ps in shift mode.
 
 The following table gives the chains as ``make scan_table``
 (scripts/scan_table.tcl) traces them on the final database, from each
