@@ -3,17 +3,17 @@ culebra_tru,bench_cycles,322908
 culebra_tru,bench_lanes,4
 culebra_tru,bench_tile_cycles,59551
 culebra_tru,bench_vcycle_cycles,14249
-culebra_tru,cell_area_um2,19993.1
+culebra_tru,cell_area_um2,19989.1
 culebra_tru,core_area_um2,97891.1
 culebra_tru,die_area_um2,100624
 culebra_tru,excepted_endpoints,1166
 culebra_tru,exceptions,14
-culebra_tru,hold_slack_ns,0.012023
+culebra_tru,hold_slack_ns,0.011923
 culebra_tru,max_delays_ns,0.714
 culebra_tru,period_ns,0.714
-culebra_tru,power_mw,270.206
-culebra_tru,setup_slack_ns,0.015224
+culebra_tru,power_mw,270.324
+culebra_tru,setup_slack_ns,0.01507
 culebra_tru,synth_cells,111297
 culebra_tru,timed_endpoints,114778
 culebra_tru,vcycle_lane_cycles,56996
-culebra_tru,wire_length_um,1.90146e+06
+culebra_tru,wire_length_um,1.90808e+06
