@@ -114,21 +114,30 @@ endef
 views_check_lib: $(VIEW_FILES) scripts/check_views_lib.tcl
 	@mkdir -p $(VIEW_CHECK_DIR) $(LOG_DIR)
 	@failed=""; for corner in $(VIEW_CORNERS); do \
-	  ( $(call check_pair,scripts/check_views_lib.tcl,$$corner,views_check_lib,block model,) ) \
+	  ( $(call check_pair,scripts/check_views_lib.tcl,$${corner},views_check_lib,block model,) ) \
 	    || failed="$$failed $$corner"; \
 	  sed -n '/^Timing view/,$$p' $(LOG_DIR)/views_check_lib_$$corner.log | grep -vE '^\[|^Error'; \
 	done; \
 	test -z "$$failed" || { echo "timing view check failed at:$$failed"; exit 1; }
 
 # Shows the check failing on an ss view whose late clock-to-output of
-# hgt_tvalid is 20 ps too long; no other arc may fail.
+# hgt_tvalid is 20 ps too long. The unchanged ss view is checked first, and
+# the bad view must fail on the two hgt_tvalid late arcs and otherwise on
+# exactly the items on which the unchanged view fails.
 views_check_lib_bad: $(VIEW_FILES) scripts/check_views_lib.tcl tests/cases/views_lib_bad.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)/bad $(LOG_DIR)
 	@tclsh tests/cases/views_lib_bad.tcl $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_CHECK_DIR)/bad/$(DESIGN)_ss.lib
+	@rm -f $(LOG_DIR)/views_check_lib_badref_ss*.log $(LOG_DIR)/views_check_lib_bad_ss*.log
+	@( $(call check_pair,scripts/check_views_lib.tcl,ss,views_check_lib_badref,block model,) ); \
+	  grep '^FAIL liberty ss:' $(LOG_DIR)/views_check_lib_badref_ss.log > $(VIEW_CHECK_DIR)/bad/reference_fails.txt; \
+	  grep -q '^Timing view' $(LOG_DIR)/views_check_lib_badref_ss.log \
+	    || { echo "views_check_lib left no result on the unchanged ss view"; exit 1; }
 	@if ( $(call check_pair,scripts/check_views_lib.tcl,ss,views_check_lib_bad,block model,VIEW_LIB=$(VIEW_CHECK_DIR)/bad/$(DESIGN)_ss.lib) ); then \
 	  echo "views_check_lib passed a view with a wrong arc"; exit 1; \
-	elif [ "$$(grep -c '^FAIL liberty ss:' $(LOG_DIR)/views_check_lib_bad_ss.log)" -eq 2 ] \
-	    && [ "$$(grep -cE '^FAIL liberty ss: hgt_tvalid late_(rise|fall):' $(LOG_DIR)/views_check_lib_bad_ss.log)" -eq 2 ]; then \
+	elif [ "$$(grep -cE '^FAIL liberty ss: hgt_tvalid late_(rise|fall):' $(LOG_DIR)/views_check_lib_bad_ss.log)" -eq 2 ] \
+	    && ! grep -qE '^FAIL liberty ss: hgt_tvalid ' $(VIEW_CHECK_DIR)/bad/reference_fails.txt \
+	    && grep '^FAIL liberty ss:' $(LOG_DIR)/views_check_lib_bad_ss.log | grep -vE '^FAIL liberty ss: hgt_tvalid late_(rise|fall):' \
+	       | cmp -s - $(VIEW_CHECK_DIR)/bad/reference_fails.txt; then \
 	  grep -E '^FAIL' $(LOG_DIR)/views_check_lib_bad_ss.log; \
 	else echo "views_check_lib failed, but not on the hgt_tvalid late arcs alone"; \
 	  grep -E '^FAIL' $(LOG_DIR)/views_check_lib_bad_ss.log | head -5; exit 1; fi
@@ -159,7 +168,7 @@ views_check_lef_bad: $(VIEW_FILES) scripts/check_views_lef.tcl tests/cases/views
 views_check_sdc: $(VIEW_FILES) scripts/check_views_sdc.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEW_CHECK_DIR) $(LOG_DIR)
 	@failed=""; for corner in $(VIEW_CORNERS); do \
-	  ( $(call check_pair,scripts/check_views_sdc.tcl,$$corner,views_check_sdc,func view,) ) \
+	  ( $(call check_pair,scripts/check_views_sdc.tcl,$${corner},views_check_sdc,func view,) ) \
 	    || failed="$$failed $$corner"; \
 	  sed -n '/^self-contained/,$$p' $(LOG_DIR)/views_check_sdc_$$corner.log | grep -vE '^\[|^Error|^read '; \
 	done; \
