@@ -236,15 +236,18 @@ fixed.
   port can show it, and the sign-off testbench may not look inside the
   design. The project's access runs count the accesses of every bank and
   kill both.
-* The cell count (111,297 synthesized, 129,907 routed at 0d223c3) is above the planned
+* The cell count (111,297 synthesized, 129,903 routed at 3d37955) is above the planned
   80,000 and near the size that one sign-off run fits on this machine.
 * Only the front end, builder, height stream and attribute extractor have unit
   clock gates; the sequencer and crossing logic run on the free clock.
-* The falling det_valid hold arc of the FF and TT timing views is 3.8 and
-  5.3 ps tighter than the block's own timing over the whole table, because the
+* The falling det_valid hold arc of the timing views asks more hold than the
+  block's own timing at every corner (on the views of 3d37955: 12.5 ps at SS,
+  9.0 at TT, 6.9 at FF; 3.8 and 5.3 ps at FF and TT on 0d223c3), because the
   timing model writer times the two det_valid inputs of one AND2 as switching
   together (run record timing-view-arc, section 4). The top then spends hold
-  margin on that input that the block does not need.
+  margin on that input that the block does not need. At SS the det_valid
+  setup_rise arc and the view SDC's port slacks also differ from the block,
+  and neither is diagnosed.
 * The drawn trunk follows the tree builder's buffers. The plan's spine along
   the street with buffers placed by script was not built, and the drawn wire
   is 1.59 times the nets' half perimeter (run record clock-trunk).

@@ -1,14 +1,178 @@
 .. ======================================================================
 .. release_notes.rst
-.. Release 1.0 of the culebra_tru block
+.. Releases 1.1 and 1.0 of the culebra_tru block
 .. ======================================================================
 
-=============================
-Culebra-TRU release 1.0 notes
-=============================
+=========================
+Culebra-TRU release notes
+=========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 hands over the same block as release 1.0 (section 2), with the
+clock trunks drawn by a scripted stage of the flow and every rule check of
+the final layout at zero. Release 1.1 is the commit that adds this part of
+the notes, tagged v1.1 once its release bars pass (section 1.3). Its layout
+is the one built from commit 3d37955. Since 3d37955 only documents, run
+records, the tool notes, the wording of the rows of signoff/pending, one bad
+input of the trunk stage (``make trunk_bad``) and the bad-input logic and log
+names of the view checks (flow/views.mk) have changed. No file under rtl,
+model, tb, tests/bench, constraints, no layout stage of flow, no make include
+or synthesis script of tools/, and no sign-off configuration, limits or power
+file has changed since 3d37955.
+
+The sign-off command gives SIGNOFF PASS on this layout (run S6). The
+project's own view check stays open (section 1.5), so the block is released
+with that item listed and is not fully signed off in the project's own
+terms.
+
+1.2 Changes from release 1.0
+----------------------------
+
+The following table lists what changed from release 1.0 and why.
+
+==========================  ===================================================================
+change                      reason and result
+==========================  ===================================================================
+drawn clock trunk           The rule checks of release 1.0 left 3.245 um and 41 vias of trunk
+                            wire below M6 on 16 of 166 trunk nets and 19 trunk shapes at single
+                            spacing, where the router stepped trunks aside through M4 and M5
+                            and tapered them. A stage after the clock tree (flow/trunk.tcl,
+                            specification, section 10.2) now draws every trunk net as fixed
+                            M6 and M7 wire on chosen tracks with its pin via stacks, with
+                            keep-out bands beside it while the router works. On the final
+                            layout trunk wire below M6 and trunk shapes under double spacing
+                            read 0, and the router leaves no violation (runs/clock-trunk.rst).
+                            The clk insertion rose from 343.0 to 349.3 ps at SS, skew from
+                            39.2 to 40.1 ps, against 380 and 60 ps.
+repeatable GDS              The GDS merge stamped the write time into the library and structure
+                            headers and took a kit library's name. It now writes library
+                            culebra_tru without time stamps, and two clean builds give the same
+                            bytes (runs/gds-repeat.rst). The GDS checksum is now part of the
+                            release's identity.
+view arc diagnosis          The falling det_valid hold arc of the Liberty views reads above the
+                            block because the timing model writer times the two det_valid
+                            inputs of one AND2 as switching together (9.76 against 16.66 ps on
+                            its falling arc; runs/timing-view-arc.rst, section 4).
+bad inputs                  ``make trunk_bad`` shows the trunk stage stopping on a clock tree
+                            database whose root buffer is boxed in. The Liberty view check's bad
+                            input now fails on its two changed arcs beside the listed misses.
+==========================  ===================================================================
+
+1.3 Sign-off
+------------
+
+The following table lists the whole sign-off runs on which the release
+rests.
+
+==============  ==============================================================  =====================================
+run             command                                                         verdict
+==============  ==============================================================  =====================================
+sixth-signoff   ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` in a    SIGNOFF PASS, 28 checks; own check
+                clean clone of 3d37955 with an empty build folder, 184 min      views_check fails (listed)
+release bars    ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`` in a   see runs/release-1.1.rst
+                clean clone of the release commit with an empty build folder
+==============  ==============================================================  =====================================
+
+The record of the sixth run is runs/sixth-signoff.rst, with its output lines
+in runs/excerpts/signoff-3d37955.txt. Its last line was::
+
+    SIGNOFF PASS culebra_tru: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The release bars had not been run when the release commit was made. They
+compare the run's figures with runs/signoff.csv, which the sixth run wrote.
+
+The hand-off views are not committed. ``make views_handoff`` rebuilds them
+from the routed database. Two clean builds of 3d37955 and a build of the
+release commit gave the same views. The following table gives the checksums
+of three of them from their MANIFEST.
+
+===============  ================================================================
+file             sha256
+===============  ================================================================
+culebra_tru.v    6756fbddb2f1fbece8980561e00c84dbd5160be3ba6af454147d23b19093199b
+culebra_tru.gds  e41acabd5125e4407b84f1854a5f24514b2ea1f034e6ead093e028713e257f30
+culebra_tru.lef  30b18be8e88477f04c609cffbbb997e49eee1ad3064c434df117a37ff9b3068e
+===============  ================================================================
+
+1.4 Targets
+-----------
+
+The following table gives the main targets of the specification and the
+figures of the sixth run (S6, the sign-off command; O6, the own checks).
+
+===========================  =====================================  ============================================  ======
+target                       specification                          release figure                                state
+===========================  =====================================  ============================================  ======
+clk setup at SS              714 ps, 5% OCV, 25 ps uncertainty      +15.1 ps (S6)                                 met
+hold at FF                   8 ps uncertainty                       +11.9 ps (S6)                                 met
+shift mode                   100 MHz                                +457.2 ps setup (SS), +11.9 ps hold (FF)      met
+tile time                    at most 65,536 cycles                  59,551 cycles (S6)                            met
+V-cycle x lanes              at most 60,000                         56,996 (S6)                                   met
+clk insertion and skew       at most 380 ps and 60 ps               349.3 and 40.1 ps at SS, 221.4 and 31.8 at    met
+                                                                    FF (O6)
+port register skew           within 30 ps of the mean clk arrival   11.3 ps at SS (S6)                            met
+static IR drop               at most 3% per rail                    2.57% (VDD), 2.45% (VSS) (S6)                 met
+power on the workload (TT)   reported                               270.3 mW (S6, estimate)                       shown
+DRC and routing              no marker                              0 (S6)                                        met
+trunk layers                 no trunk wire below M6                 0 um and 0 vias on 166 nets (O6)              met
+trunk spacing                trunks double-spaced                   0 of 5,541 M6 and 0 of 3,339 M7 shapes (O6)   met
+reserved tracks              no shape on them                       0 of 7,443,945 shapes (O6)                    met
+equivalence                  synthesized and routed netlists        both proved with scan_en at 0 (S6, O6)        met
+SLVT share                   at most 25% of cells                   16.5% (O6)                                    met
+size                         about 80,000 cells                     111,297 synthesized, 129,903 routed (S6)      over
+hand-off views               each within 2% or 3 ps of the block    det_valid arcs at every corner, SDC at SS     open
+===========================  =====================================  ============================================  ======
+
+Coverage and mutants rest on the same RTL and testbench as in release 1.0
+(section 2.4). The sixth run passed both; its excerpt names the same two
+surviving mutants.
+
+1.5 Open items and known weaknesses
+-----------------------------------
+
+The following rows of signoff/pending are the project's own and stay open in
+this release.
+
+======================  ===========================================================================
+row                     item
+======================  ===========================================================================
+views_check             The falling det_valid hold arc of the Liberty views reads above the
+                        block's own timing at every corner: 235.13 against 222.67 ps at SS,
+                        185.95 against 176.96 at TT, 157.39 against 150.46 at FF. It errs to the
+                        safe side. Its cause is the timing model writer's timing of the two
+                        det_valid inputs of one AND2 as switching together. At SS the det_valid
+                        setup_rise arc (3.2 against -1.67 ps) and the view SDC (port slacks 2.2
+                        to 7.3 ps off func, against 2 ps) miss too; neither is diagnosed.
+placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.421 ns). The
+                        routed design meets setup (+15.1 ps at sign-off).
+======================  ===========================================================================
+
+The weaknesses of release 1.0 (section 2.5) stand, with the routed cell
+count now 129,903. The drawn trunk adds one: it follows the tree builder's
+buffers, the plan's spine along the street with buffers placed by script was
+not built, and the drawn trunk wire is 1.59 times the nets' half perimeter
+(doc/design_review.rst, section 4).
+
+1.6 Rebuilding
+--------------
+
+The commands of section 2.6 rebuild every result. On this machine the flow
+from the RTL to the GDS and the views took about 9 minutes on 8 threads, the
+sixth ``make signoff`` 184 minutes with other runs beside it, and the
+sign-off command 83 minutes alone in the fifth run. ``make trunk_bad`` takes
+about a minute on a built clock tree database.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands over the topography reconstruction unit ``culebra_tru``, a
 flat ASAP7 block at 1,400 MHz with a 100 MHz APB clock and 31 SRAM macros, as
@@ -23,12 +187,12 @@ script of tools/, and no sign-off configuration, limits or power file has
 changed.
 
 The sign-off command gives SIGNOFF PASS on this layout, with and without the
-release bars, and with the release bars at 7ff614e itself. Three of the project's own checks stay open (section 4), so the
+release bars, and with the release bars at 7ff614e itself. Three of the project's own checks stay open (section 2.5), so the
 block is released with those items listed and is not fully signed off in the
 project's own terms.
 
-2. Contents
-===========
+2.2 Contents
+------------
 
 The following table lists what the release contains.
 
@@ -62,11 +226,16 @@ culebra_tru.gds  45b81015bc639f9499a2ffc45efa7febef565262f91d8ef9f3693b2518249a7
 culebra_tru.lef  548ed042a96c625d92a3a12037ffd282d0ade909c14a0d7504d3e4983578aa19
 ===============  ================================================================
 
+The GDS writer of release 1.0 stamped the write time into the file, so its
+GDS checksum identifies only that one build and not the release: a clean
+rebuild of be9893f gave the same netlist and LEF checksums and a GDS of
+fa35a860. Release 1.1 writes the GDS without time stamps (section 1.2).
+
 doc/integration.rst gives the chip team the pin table, clocks, power, static
 drop, scan, resets, SRAMs and the results of each view check.
 
-3. Sign-off
-===========
+2.3 Sign-off
+------------
 
 The following table lists the whole sign-off runs on which the release rests.
 Both ran in a clean clone of 0d223c3 with an empty build folder at first.
@@ -93,8 +262,8 @@ open. The notes of the run on what its checks leave out (a DRC deck run on
 by simulation, typical-only SRAM views) are listed in
 runs/release-signoff.rst.
 
-4. Targets
-==========
+2.4 Targets
+-----------
 
 The following table gives the main targets of the specification and the
 figures of the two runs above.
@@ -122,8 +291,8 @@ trunk spacing                trunks double-spaced                   19 of 9,883 
 hand-off views               each within 2% or 3 ps of the block    det_valid falling hold, FF and TT             open
 ===========================  =====================================  ============================================  ======
 
-5. Open items and known weaknesses
-==================================
+2.5 Open items and known weaknesses
+-----------------------------------
 
 The following rows of signoff/pending are the project's own and stay open in
 this release.
@@ -145,7 +314,7 @@ placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.42
 ======================  ===========================================================================
 
 The following weaknesses are known and not fixed (doc/design_review.rst,
-section 3):
+section 4):
 
 * The block is over its planned size: 111,297 synthesized and 129,907 routed
   cells against about 80,000 planned (specification, section 11.7). About
@@ -159,8 +328,8 @@ section 3):
 * The reconstruction error at the defaults is set by integer heights, about
   0.7% of a plane's span.
 
-6. Rebuilding
-=============
+2.6 Rebuilding
+--------------
 
 Every result rebuilds from a clean checkout. The build folder is build/,
 which may be a link to a larger disk. The following table gives the
