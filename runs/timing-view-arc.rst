@@ -190,3 +190,83 @@ alone makes the FF arc agree, but leaves the TT fall 0.75 ps under the
 block's default figure. It would have to be set in the check's block session
 as well, which changes the block's own hold figures by up to 0.75 ps. Which
 reading sign-off takes at _157581_ was not checked.
+
+5. The misses of the views of 3d37955
+=====================================
+
+The views of the sixth sign-off run (3d37955, with the drawn clock trunk)
+miss at two more places: the det_valid setup_rise arc of the SS Liberty view
+(3.2 against -1.67 ps, over the 3 ps tolerance) and the SS view SDC, whose
+port slacks differ from the func mode by 2.2 to 7.3 ps against the check's
+2 ps. Both were probed on a second build of 3d37955 whose views match the
+MANIFEST of that run, with two report targets added for this (scripts/checks.mk):
+``make view_model_probe VIEW_CORNER=C PROBE_HOOK=tools/joint_inputs_off.tcl``
+writes the timing view of one corner with joint inputs timed one by one and
+compares it with the block's table of the view check, and ``make
+view_sdc_reference VIEW_CORNER=ss`` prints the reference registers of the
+port budgets in the func mode and in the view SDC, with the worst scan port
+path under each.
+
+5.1 The SS view SDC
+-------------------
+
+The func mode picks the register nearest the mean clock arrival at the one
+corner that is loaded. The view SDC is written in a session with SS, FF and
+TT loaded and names the register whose largest distance from the mean over
+the three corners is smallest, for every corner. At SS the two choices have
+the same midpoint arrival, within 0.02 ps, but a different spread between
+the early and late arrival, and a different share of the clock tree with the
+launching registers.
+
+=====  ==========================================  =======  =======  =======
+clock  reference register at SS                    early    late     mid
+=====  ==========================================  =======  =======  =======
+clk    func: u_attr.u_box.half_volume[4]           281.43   332.09   306.76
+clk    view: u_sequencer.cfg_a[189]                283.71   329.86   306.78
+pclk   func: u_apb_regs.shadow[137]                143.56   167.41   155.48
+pclk   view: u_apb_regs.captured_solve_time[19]    143.58   167.43   155.50
+=====  ==========================================  =======  =======  =======
+
+Setup of an output reads the late arrival of the reference register and hold
+its early one, so the view's clk budgets give 2.23 ps more setup slack and
+2.28 ps more hold slack than func, which are the detector, heights and clk
+group differences of the check. The worst scan port, scan_out[22], is
+launched by u_solver.rhs_read_address[5][4] behind the solver's read-cycle
+gate. Its path shares clkbuf_0_clk and clkbuf_1_0__f_clk with the func
+reference (11.58 ps of clock reconvergence pessimism removed) and also
+clkbuf_2_2__f_clk with the view reference (16.62 ps), so the view reads
+111.71 ps against 104.39 ps: 2.28 ps of arrival and 5.04 ps of pessimism
+removal. At TT and FF the two choices lie within 0.72 ps of each other on
+both arrivals, and those checks pass.
+
+The view SDC is therefore not wrong in what it states: each budget counts
+from a named register. The check's 2 ps tolerance assumes that one register
+serves all three corners as closely as the func mode's own choice at each,
+which the new clock tree no longer gives at SS. A remedy would write one SDC
+for each corner from a session of that corner alone, as the Liberty views
+are written. It was not made in this release.
+
+5.2 The SS det_valid setup_rise arc
+-----------------------------------
+
+With joint inputs timed one by one in the model writer alone, the views of
+all three corners agree with the block on every det_valid arc, the SS
+setup_rise arc included. The setup_rise miss has the same cause as the
+falling hold arc (section 4): the two det_valid inputs of AND2 _157581_
+timed as switching together. The same setting makes other arcs disagree, on
+the unsafe side: the hold arcs of apb_psel, apb_penable and apb_paddr[8] to
+[11], and at SS of apb_paddr[4] and [5], then read 3.4 to 21.0 ps below the
+block at SS, TT and FF (apb_paddr[10] at SS: -122.23 against -101.19 ps), because the block's
+table was timed with the default. The following table gives the result of
+the probe at each corner.
+
+======  ==================================  =================================
+corner  det_valid arcs                      other arcs that then fail
+======  ==================================  =================================
+SS      agree (setup_rise, hold_fall)       10, APB hold, view below block
+TT      agree (hold_fall)                   8, APB hold, view below block
+FF      agree (hold_fall)                   8, APB hold, view below block
+======  ==================================  =================================
+
+The setting is therefore no fix on the writer's side alone. A block table
+timed with the same setting was not tried in this session.

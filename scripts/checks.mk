@@ -177,3 +177,35 @@ edge_clearance: $(EDGE_DB) scripts/edge_clearance.tcl
 	@CHECK_DB=$(EDGE_DB) $(LAYOUT) -log $(LOG_DIR)/edge_clearance.log scripts/edge_clearance.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/edge_clearance.log; exit 1; }
 	@sed -n '/^die /,$$p' $(LOG_DIR)/edge_clearance.log
+
+# ---------------------------------------------------------------- view probes
+# view_model_probe: the timing view of VIEW_CORNER written with the timer
+# setting file PROBE_HOOK into a folder of its own, then compared with the
+# block's table of views_check_lib. view_sdc_reference: the reference
+# registers of the port budgets in func mode and in the hand-off SDC at
+# VIEW_CORNER, with the worst scan port path under each.
+.PHONY: view_model_probe view_sdc_reference
+PROBE_HOOK ?=
+PROBE_DIR  := $(BUILD_DIR)/views_check/probe_$(VIEW_CORNER)$(if $(PROBE_HOOK),_$(basename $(notdir $(PROBE_HOOK))))
+
+view_model_probe: scripts/view_model_probe.tcl scripts/check_views_lib.tcl $(PROBE_HOOK)
+	@test -n "$(PROBE_HOOK)" || { echo "view_model_probe needs PROBE_HOOK"; exit 1; }
+	@test -s $(VIEW_CHECK_DIR)/views_check_lib_$(VIEW_CORNER).txt \
+	  || { echo "no block table of $(VIEW_CORNER): run make views_check_lib first"; exit 1; }
+	@mkdir -p $(PROBE_DIR) $(LOG_DIR)
+	@VIEW_CORNER=$(VIEW_CORNER) PROBE_DIR=$(PROBE_DIR) PROBE_HOOK=$(PROBE_HOOK) \
+	  $(LAYOUT) -log $(LOG_DIR)/view_model_probe_$(VIEW_CORNER).log scripts/view_model_probe.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LOG_DIR)/view_model_probe_$(VIEW_CORNER).log; exit 1; }
+	@VIEW_CORNER=$(VIEW_CORNER) CHECK_SIDE=model CHECK_TABLE=$(VIEW_CHECK_DIR)/views_check_lib_$(VIEW_CORNER).txt \
+	  VIEW_LIB=$(PROBE_DIR)/$(DESIGN)_$(VIEW_CORNER).lib \
+	  $(LAYOUT) -log $(PROBE_DIR)/check.log scripts/check_views_lib.tcl > /dev/null 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(PROBE_DIR)/check.log || { tail -20 $(PROBE_DIR)/check.log; exit 1; }
+
+view_sdc_reference: scripts/view_sdc_reference.tcl $(BUILD_DIR)/views/$(DESIGN).sdc
+	@mkdir -p $(PROBE_DIR) $(LOG_DIR)
+	@for side in func view; do \
+	  VIEW_CORNER=$(VIEW_CORNER) PROBE_DIR=$(PROBE_DIR) PROBE_SIDE=$$side \
+	    $(LAYOUT) -log $(PROBE_DIR)/reference_$$side.log scripts/view_sdc_reference.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(PROBE_DIR)/reference_$$side.log; exit 1; }; \
+	  sed -n '/^reference /,/slack (/p' $(PROBE_DIR)/reference_$$side.log; \
+	done
