@@ -90,7 +90,7 @@ The following table lists the findings of the first review.
      - serious
      - Point sources 50 um apart overstate the IR drop.
      - Sources under each bump's 16 um pad, straps at 20 um or less.
-     - Feed points in the sign-off configuration. The first whole run read 5.10% on VSS; with M8 straps at 6.4 um and macro stack columns (specification, section 12) the second whole run reads 2.56% on VDD and 2.41% on VSS against 3% (runs/second-signoff.rst).
+     - Feed points in the sign-off configuration. The first whole run read 5.10% on VSS; with M8 straps at 6.4 um and macro stack columns (specification, section 12) the second whole run reads 2.56% on VDD and 2.41% on VSS against 3% (run record "Second whole sign-off run").
    * - DR-14
      - moderate
      - The lanes do not fit under the fine banks.
@@ -151,7 +151,7 @@ The following table lists them.
 The design of the drawn trunk (specification, section 10.2) was reviewed
 against the requirements before it was committed, with concrete cases on
 the kit's geometry. The following table lists each case, what was changed,
-and the run that covers it. Version numbers refer to runs/clock-trunk.rst.
+and the run that covers it. Version numbers refer to the run record "Drawn clock trunk".
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ and the run that covers it. Version numbers refer to runs/clock-trunk.rst.
      - moderate
      - The budget did not say whether insertion is the latest or the mean arrival, nor how derates enter the skew.
      - Insertion is the latest late arrival with the 5% late derate, and skew the spread of the late arrivals, as the own clock check measures them. Macro pin arrivals rest on the abstract SRAM view and are estimates.
-     - Own clock check on version 7: 349.3 and 40.1 ps at SS, 221.4 and 31.8 ps at FF; sign-off's clock check in runs/sixth-signoff.rst.
+     - Own clock check on version 7: 349.3 and 40.1 ps at SS, 221.4 and 31.8 ps at FF; sign-off's clock check in the run record "Sixth whole sign-off run".
    * - TR-9
      - serious
      - A net that the stage cannot draw would be routed by the router below M6 and at single spacing.

@@ -46,18 +46,18 @@ drawn clock trunk           The rule checks of release 1.0 left 3.245 um and 41 
                             M6 and M7 wire on chosen tracks with its pin via stacks, with
                             keep-out bands beside it while the router works. On the final
                             layout trunk wire below M6 and trunk shapes under double spacing
-                            read 0, and the router leaves no violation (runs/clock-trunk.rst).
+                            read 0, and the router leaves no violation (run record "Drawn clock trunk").
                             The clk insertion rose from 343.0 to 349.3 ps at SS, skew from
                             39.2 to 40.1 ps, against 380 and 60 ps.
 repeatable GDS              The GDS merge stamped the write time into the library and structure
                             headers and took a kit library's name. It now writes library
                             culebra_tru without time stamps, and two clean builds give the same
-                            bytes (runs/gds-repeat.rst). The GDS checksum is now part of the
+                            bytes (run record "Repeatable merged GDS"). The GDS checksum is now part of the
                             release's identity.
 view arc diagnosis          The falling det_valid hold arc of the Liberty views reads above the
                             block because the timing model writer times the two det_valid
                             inputs of one AND2 as switching together (9.76 against 16.66 ps on
-                            its falling arc; runs/timing-view-arc.rst, section 4).
+                            its falling arc; run record "Falling det_valid hold arc", section 4).
 bad inputs                  ``make trunk_bad`` shows the trunk stage stopping on a clock tree
                             database whose root buffer is boxed in. The Liberty view check's bad
                             input now fails on its two changed arcs beside the listed misses.
@@ -74,11 +74,11 @@ run             command                                                         
 ==============  ==============================================================  =====================================
 sixth-signoff   ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` in a    SIGNOFF PASS, 28 checks; own check
                 clean clone of 3d37955 with an empty build folder, 184 min      views_check fails (listed)
-release bars    ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`` in a   see runs/release-1.1.rst
+release bars    ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`` in a   see the run record "Release run of release 1.1"
                 clean clone of the release commit with an empty build folder
 ==============  ==============================================================  =====================================
 
-The record of the sixth run is runs/sixth-signoff.rst, with its output lines
+The record of the sixth run is the run record "Sixth whole sign-off run", with its output lines
 in runs/excerpts/signoff-3d37955.txt. Its last line was::
 
     SIGNOFF PASS culebra_tru: 28 passed; not applicable: frozen, antenna,
@@ -157,7 +157,7 @@ The weaknesses of release 1.0 (section 2.5) stand, with the routed cell
 count now 129,903. The drawn trunk adds one: it follows the tree builder's
 buffers, the plan's spine along the street with buffers placed by script was
 not built, and the drawn trunk wire is 1.59 times the nets' half perimeter
-(doc/design_review.rst, section 4).
+(the design review, section 4).
 
 1.6 Rebuilding
 --------------
@@ -199,7 +199,7 @@ The following table lists what the release contains.
 ====================  ===============================================================
 folder                contents
 ====================  ===============================================================
-rtl/                  the frozen RTL (freeze at dc19f85, runs/rtl-freeze.rst)
+rtl/                  the frozen RTL (freeze at dc19f85, run record "RTL freeze")
 model/                the bit-accurate reference model and its case generator
 tb/, tests/           the top-level testbench, unit testbenches and test inputs
 constraints/          SDC of the flow, func, shift and view modes
@@ -231,7 +231,7 @@ GDS checksum identifies only that one build and not the release: a clean
 rebuild of be9893f gave the same netlist and LEF checksums and a GDS of
 fa35a860. Release 1.1 writes the GDS without time stamps (section 1.2).
 
-doc/integration.rst gives the chip team the pin table, clocks, power, static
+The integration notes give the chip team the pin table, clocks, power, static
 drop, scan, resets, SRAMs and the results of each view check.
 
 2.3 Sign-off
@@ -251,7 +251,7 @@ release-signoff        ``signoff run signoff/culebra_tru.toml --release    SIGNO
 release-signoff        the same at 7ff614e, on the same build, 95 min      SIGNOFF PASS, 29 checks, record equal
 =====================  ==================================================  ==============================================
 
-The records are runs/fifth-signoff.rst and runs/release-signoff.rst, with
+The records are the run records "Fifth whole sign-off run" and "Release runs of release 1.0", with
 their output lines in runs/excerpts. The release run's last line was::
 
     SIGNOFF PASS culebra_tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -260,7 +260,7 @@ No sign-off row stands in signoff/pending, so the release bars found nothing
 open. The notes of the run on what its checks leave out (a DRC deck run on
 203 of 1,015 windows, no device-level LVS on ASAP7, 999 equivalence points
 by simulation, typical-only SRAM views) are listed in
-runs/release-signoff.rst.
+the run record "Release runs of release 1.0".
 
 2.4 Targets
 -----------
@@ -304,16 +304,16 @@ rule_checks             Trunk wire below M6, 3.245 um and 41 vias on 16 of 166 t
                         the router steps aside by one M6 track through M4 and M5 beside supply
                         stacks and pin landings. Double spacing of the trunks, 13 M6 and 6 M7
                         shapes at one minimum spacing at four router tapers. Nine attempts are
-                        recorded in runs/trunk-layers.rst; a scripted trunk was not built.
+                        recorded in the run record "Trunk layers and spacing"; a scripted trunk was not built.
 views_check             The falling det_valid hold arc of the FF and TT Liberty views reads 3.8
                         and 5.3 ps more than the block's own timing, over the whole table. It
                         errs to the safe side. The cause inside the timing model writer was not
-                        found (runs/timing-view-arc.rst).
+                        found (run record "Falling det_valid hold arc").
 placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.421 ns). The
                         routed design meets setup (+15.2 ps at sign-off).
 ======================  ===========================================================================
 
-The following weaknesses are known and not fixed (doc/design_review.rst,
+The following weaknesses are known and not fixed (the design review,
 section 4):
 
 * The block is over its planned size: 111,297 synthesized and 129,907 routed

@@ -887,7 +887,7 @@ HB4xp67) are barred from every other step but serve these repairs, and the
 scan chains are put in order of the built tree ahead of them (section 14.1).
 Of the 5,654 delay cells and buffers that the repair adds, 4,484 serve SRAM
 inputs, since the SRAM view asks for 50 ps of hold at every corner
-(runs/hold-buffers.rst).
+(run record "Hold buffers").
 
 10.2 Drawn trunks
 -----------------
@@ -978,7 +978,7 @@ the latest late arrival over every flop and macro clock pin, with the 5% late
 derate of the constraints, and skew is the spread of the late arrivals. The
 macro pins' load comes from the abstract SRAM view, so their arrivals are
 estimates. The following table gives these figures on the final layout
-(runs/clock-trunk.rst).
+(run record "Drawn clock trunk").
 
 ============================  ======  ========  ========
 figure                        target  SS        FF
@@ -1301,7 +1301,7 @@ fillers, not in the cells                  1,110,776  31,457.8  final
 Repair buffers are the largest class, at 9.4% of the final cells. Hold
 buffers fell from 16,362 to 5,654 once the delay cells were freed for hold
 repair and the chains were put in order of the clock tree (section 14.1 and
-runs/hold-buffers.rst). Most of those left serve the SRAM inputs, whose
+run record "Hold buffers"). Most of those left serve the SRAM inputs, whose
 typical-only view asks for 50 ps of hold at every corner.
 
 12. Power grid and static IR drop
@@ -1473,7 +1473,7 @@ reserved M6 track 25 (tests/cases/reserved_track_bad.tcl), where it must fail.
 
 ``make check_rules`` runs the three checks on the final database, and each
 must read zero. The following table gives the checks, their bad inputs and
-their figures on the final layout of the drawn trunk (runs/clock-trunk.rst,
+their figures on the final layout of the drawn trunk (run record "Drawn clock trunk",
 version 7).
 
 =================================  =====================================  ============================
@@ -1494,7 +1494,7 @@ trunk, and counts wire below M6 except within 0.2 um of one of the net's pins,
 which is the via stack at the pin. Before the trunk stage the router made two
 kinds of such pieces: steps of one M6 track through M5 and M4 beside supply
 stack pads and signal wires, and landings 0.25 to 0.45 um from clock buffer
-pins (runs/trunk-layers.rst). The drawn trunk has neither, because a change
+pins (run record "Trunk layers and spacing"). The drawn trunk has neither, because a change
 of row runs on M7 and every stack is drawn inside its pin's reach.
 
 The same script measures the double spacing of the trunks. Every trunk wire
@@ -1600,7 +1600,7 @@ shift period. The fixed points are the chain ends, the lockup latch and its
 two neighbours, links through a buffer and the synchronizer stages. Chain
 membership, lengths, clocks and the lockup latch are unchanged, and the
 chain list is written again with the new positions. The SI pins that need
-hold delay fell from 1,160 to 16 at FF (runs/hold-buffers.rst).
+hold delay fell from 1,160 to 16 at FF (run record "Hold buffers").
 
 14.2 Chains as built
 --------------------

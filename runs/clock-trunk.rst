@@ -12,7 +12,7 @@ Drawn clock trunk
 
 On the final layout of 0d223c3 the trunk check read 3.245 um of wire and 41
 vias below M6 on 16 of 166 trunk nets, and 13 M6 and 6 M7 trunk shapes at
-one minimum spacing (runs/trunk-layers.rst). Nine attempts through the router
+one minimum spacing (run record "Trunk layers and spacing"). Nine attempts through the router
 had not removed them. The trunk stage (flow/trunk.tcl, specification section
 10.2) now draws every trunk net itself, after the clock tree stage and ahead
 of global routing. Every version below was built from the RTL at commit
@@ -60,7 +60,7 @@ Two hazards were then checked and not assumed.
   database of version 7 holds a net with resistors for each of the 166 trunk
   nets (4 resistors and 0.19 fF at the least, 2.07 pF in all), and
   clknet_0_clk has 40 resistors and 16.4 fF. The sign-off run's own
-  parasitics check reads the same database (runs/sixth-signoff.rst).
+  parasitics check reads the same database (run record "Sixth whole sign-off run").
 
 3. Versions
 ===========
@@ -142,4 +142,4 @@ against 15.87 mm with the bus near the driver. The bad inputs of the three
 rule checks (``make check_padding_bad check_trunk_bad
 check_trunk_spacing_bad check_tracks_routed_bad`` on the final database of
 version 7) each failed as intended. Version 1 was not run through the rule
-checks. The sign-off run of the committed stage is runs/sixth-signoff.rst.
+checks. The sign-off run of the committed stage is the run record "Sixth whole sign-off run".

@@ -14,7 +14,7 @@ Fifth whole sign-off run
 of commit 0d223c3 with an empty build folder, in 91 minutes: about 5 minutes
 for the flow from the RTL to the GDS and the hand-off views on 8 threads, 83
 minutes for the sign-off command on 10 cores, and the rest for the own
-checks. It differs from the fourth run (runs/fourth-signoff.rst) only by the
+checks. It differs from the fourth run (run record "Fourth whole sign-off run") only by the
 routed hold margin of 10 ps. The output lines are in
 runs/excerpts/signoff-0d223c3.txt, and the run wrote runs/signoff.csv. The
 sign-off verdict was::

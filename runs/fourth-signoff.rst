@@ -12,7 +12,7 @@ Fourth whole sign-off run
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` ran in a clean clone
 of commit a627187 with an empty build folder. It rebuilt the design from the
-RTL with the new hold flow (runs/hold-buffers.rst): synthesis, floorplan,
+RTL with the new hold flow (run record "Hold buffers"): synthesis, floorplan,
 grid, scan swap, placement, stitching, clock tree with the chains put in
 order of the tree, routing, the ECO stage, fill, GDS and the hand-off views,
 in about 12 minutes on 8 threads. The synthesized netlist and the placed
@@ -58,4 +58,4 @@ The routed repair now keeps 10 ps (flow/drt.tcl). On the same global route
 it added 730 delay cells (4,924 to 5,654 hold cells, 129,176 to 129,906
 cells), and the flow reads +12.4 ps of hold at FF and an unchanged +10.6 ps
 of setup at SS. Trunk figures, clock insertion and skew are unchanged. The
-fifth run (runs/fifth-signoff.rst) is the make signoff of that flow.
+fifth run (run record "Fifth whole sign-off run") is the make signoff of that flow.

@@ -95,7 +95,7 @@ limit leaves about 25 ps at SS.
 With runs 1 and 2 in the flow, the routed repair at first kept 3 ps of hold
 margin and added no cell. The first make signoff then failed hold at FF by
 1.3 ps on one SRAM input, because sign-off's extraction reads the SRAM clock
-later than the flow's (runs/fourth-signoff.rst). With a routed margin of
+later than the flow's (run record "Fourth whole sign-off run"). With a routed margin of
 10 ps, ``make hold_account`` reads the following on the final layout.
 
 ==================  ============  =============

@@ -11,7 +11,7 @@ Release runs of release 1.0
 ======
 
 The sign-off command ran with the release bars on the clean clone of commit
-0d223c3 whose ``make signoff`` is recorded in runs/fifth-signoff.rst, on that
+0d223c3 whose ``make signoff`` is recorded in the run record "Fifth whole sign-off run", on that
 run's build, without rebuilding anything::
 
     signoff run signoff/culebra_tru.toml --release -v -j 10 --out build/signoff_release

@@ -17,8 +17,8 @@ hand-off views on 8 threads, 165 minutes for the sign-off command on 10
 cores, and the rest for the own checks. The sign-off command took twice as
 long as in the fifth run (83 minutes), with the work of other runs on the
 machine beside it for part of the time. It differs from the fifth run
-(runs/fifth-signoff.rst) by the drawn clock trunk (runs/clock-trunk.rst) and
-the repeatable GDS writer (runs/gds-repeat.rst). The output lines are in
+(run record "Fifth whole sign-off run") by the drawn clock trunk (run record "Drawn clock trunk") and
+the repeatable GDS writer (run record "Repeatable merged GDS"). The output lines are in
 runs/excerpts/signoff-3d37955.txt, and the run wrote runs/signoff.csv. The
 sign-off verdict was::
 
@@ -49,7 +49,7 @@ wire length                     1.901 m                1.908 m                --
 ==============================  =====================  =====================  ==============
 
 The arrivals at SS, and the drop, are those of the integration notes
-(doc/integration.rst, run key S6).
+(the integration notes, run key S6).
 
 3. Own checks
 =============

@@ -47,7 +47,7 @@ supply stack, a reserved track or a signal wire.
 Every attempt started from a routed database with the trunk rule in
 place and was judged by the unchanged trunk check. Attempts 1 to 4 started
 from the routed database of cfacc4e, and 5 and 7 to 9 from that of the new
-hold flow (runs/hold-buffers.rst), whose figures are read after its ECO
+hold flow (run record "Hold buffers"), whose figures are read after its ECO
 stage. The following table gives the figures after each.
 
 =  ==============================================================  =========  ===============  ============  ======
