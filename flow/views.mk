@@ -13,8 +13,9 @@ VIEW_DB        := $(BUILD_DIR)/11_final.odb
 VIEW_CORNERS   := ss ff tt
 FUNC_SDC       := $(addprefix constraints/$(DESIGN).,func.sdc common.sdc ports.sdc scan.sdc)
 
-VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .sdc .v .gds) \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v .gds) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef \
+                $(VIEW_DIR)/$(DESIGN)_$(corner).sdc)
 
 export VIEW_DIR
 
@@ -44,9 +45,11 @@ $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB) flow/views.
 	@grep -E '^(worst slack|PASS|FAIL)' $(LOG_DIR)/views_$*.log
 
 # ---------------------------------------------------------------- constraints
-$(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DB) flow/views_sdc.tcl flow/views_corner.tcl flow/settings.tcl $(FUNC_SDC)
+# One session for each corner too: each SDC names the reference registers
+# that the func mode picks at its corner.
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DB) flow/views_sdc.tcl flow/views_corner.tcl flow/settings.tcl $(FUNC_SDC)
 	@mkdir -p $(@D) $(LOG_DIR)
-	$(call layout,flow/views_sdc.tcl,$(LOG_DIR)/views_sdc.log)
+	VIEW_CORNER=$* $(call layout,flow/views_sdc.tcl,$(LOG_DIR)/views_sdc_$*.log)
 
 # ---------------------------------------------------------------- netlist and layout
 $(VIEW_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
@@ -62,8 +65,8 @@ $(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 VIEW_CONTENT := \
   $(DESIGN).lef:abstract_with_pins_and_obstructions \
   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib:timing_model_at_$(corner)_on_extracted_wires \
-    $(DESIGN)_$(corner).spef:extracted_parasitics_at_$(corner)) \
-  $(DESIGN).sdc:func_constraints_with_the_port_budgets \
+    $(DESIGN)_$(corner).spef:extracted_parasitics_at_$(corner) \
+    $(DESIGN)_$(corner).sdc:func_constraints_with_the_port_budgets_at_$(corner)) \
   $(DESIGN).v:routed_netlist_without_fillers_and_taps \
   $(DESIGN).gds:layout_with_the_kit_cells_merged_and_empty_SRAM_cells
 
@@ -179,8 +182,8 @@ views_check_sdc: $(VIEW_FILES) scripts/check_views_sdc.tcl $(FUNC_SDC)
 # uncertainty to 40 ps; each of the three must be reported.
 views_check_sdc_bad: $(VIEW_FILES) scripts/check_views_sdc.tcl tests/cases/views_sdc_bad.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)/bad $(LOG_DIR)
-	@tclsh tests/cases/views_sdc_bad.tcl $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_CHECK_DIR)/bad/$(DESIGN).sdc
-	@if ( $(call check_pair,scripts/check_views_sdc.tcl,ss,views_check_sdc_bad,func view,VIEW_SDC=$(VIEW_CHECK_DIR)/bad/$(DESIGN).sdc) ); then \
+	@tclsh tests/cases/views_sdc_bad.tcl $(VIEW_DIR)/$(DESIGN)_ss.sdc $(VIEW_CHECK_DIR)/bad/$(DESIGN)_ss.sdc
+	@if ( $(call check_pair,scripts/check_views_sdc.tcl,ss,views_check_sdc_bad,func view,VIEW_SDC=$(VIEW_CHECK_DIR)/bad/$(DESIGN)_ss.sdc) ); then \
 	  echo "views_check_sdc passed a bad SDC"; exit 1; \
 	elif grep -q '^FAIL sdc ss: self-contained: .*source' $(LOG_DIR)/views_check_sdc_bad_ss.log \
 	    && grep -q '^FAIL sdc ss: unmatched: ' $(LOG_DIR)/views_check_sdc_bad_ss.log \

@@ -10,12 +10,13 @@ set corner     $::env(VIEW_CORNER)
 set view_dir   $::env(VIEW_DIR)
 set table_file $::env(CHECK_TABLE)
 set side       $::env(CHECK_SIDE)
-set sdc_file   [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$view_dir/$design.sdc"}]
+set sdc_file   [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$view_dir/${design}_$corner.sdc"}]
 set failures   {}
 
-# Slacks may differ by this much (ps). The view names one reference
-# register for all corners, where the func mode picks its own at each,
-# and port slacks of the two differed by up to 1.2 ps at tt.
+# Slacks may differ by this much (ps). Each corner's view SDC names the
+# reference registers that the func mode picks at that corner, so the two
+# should agree; the margin covers the view netlist and SPEF against the
+# routed database.
 set slack_tolerance 2.0
 
 # ---------------------------------------------------------------- self-contained

@@ -201,7 +201,7 @@ view_model_probe: scripts/view_model_probe.tcl scripts/check_views_lib.tcl $(PRO
 	  $(LAYOUT) -log $(PROBE_DIR)/check.log scripts/check_views_lib.tcl > /dev/null 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(PROBE_DIR)/check.log || { tail -20 $(PROBE_DIR)/check.log; exit 1; }
 
-view_sdc_reference: scripts/view_sdc_reference.tcl $(BUILD_DIR)/views/$(DESIGN).sdc
+view_sdc_reference: scripts/view_sdc_reference.tcl $(BUILD_DIR)/views/$(DESIGN)_$(VIEW_CORNER).sdc
 	@mkdir -p $(PROBE_DIR) $(LOG_DIR)
 	@for side in func view; do \
 	  VIEW_CORNER=$(VIEW_CORNER) PROBE_DIR=$(PROBE_DIR) PROBE_SIDE=$$side \

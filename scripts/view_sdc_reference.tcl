@@ -6,8 +6,7 @@
 # At one corner, reads the func and scan SDC, whose port budgets count
 # from the register nearest the mean clock arrival at that corner, and
 # prints the reference register of each clock with its early and late
-# clock arrival, next to those of the hand-off SDC, which names one
-# register for all corners. It then reports the worst setup path of the
+# clock arrival, next to those of the hand-off SDC of that corner. It then reports the worst setup path of the
 # scan ports under each, which shows the clock path that the launching
 # register shares with the reference register.
 
@@ -34,7 +33,7 @@ if {$side eq "func"} {
   set sdc_file $work_dir/func_$corner.sdc
   write_sdc $sdc_file
 } elseif {$side eq "view"} {
-  set sdc_file $view_dir/$design.sdc
+  set sdc_file $view_dir/${design}_$corner.sdc
   read_sdc $sdc_file
 } else {
   error "view_sdc_reference: PROBE_SIDE must be func or view, not '$side'"
