@@ -37,6 +37,10 @@ VC    ``make views_check`` on the hand-off views of the final  checks of the han
 PC    ``make power_corner`` on the final layout of S6, with    power at SS, TT and FF
       the workload activity written by S6
 GT    ``make integration_tables`` on the final layout of S6    pin, scan and macro tables
+VS    ``make views_check views_check_bad`` on the views of a   checks of the SDC of each
+      third build, of commit cd2ca49, whose final database,    corner
+      netlist and GDS are those of S6 (run record Falling
+      det_valid hold arc, section 5.3)
 ====  =======================================================  ===========================
 
 Figures that rest on the abstract SRAM model (typical corner only, with a 10%
@@ -112,9 +116,14 @@ culebra_tru_ff.lib    timing model of the block         ff          as above, ff
 culebra_tru_ss.spef   parasitics of every net           ss          extraction with the kit's rules
 culebra_tru_tt.spef   parasitics of every net           tt          extraction with the kit's rules
 culebra_tru_ff.spef   parasitics of every net           ff          extraction with the kit's rules
-culebra_tru.sdc       func constraints with the port    ss, tt, ff  func and scan SDC as read on
-                      budgets                                       the routed database, written
+culebra_tru_ss.sdc    func constraints with the port    ss          func and scan SDC as read on
+                      budgets                                       the routed database with the
+                                                                    ss libraries only, written
                                                                     back (section 4.3)
+culebra_tru_tt.sdc    func constraints with the port    tt          as above, tt libraries only
+                      budgets
+culebra_tru_ff.sdc    func constraints with the port    ff          as above, ff libraries only
+                      budgets
 culebra_tru.v         routed netlist without fillers    --          copy of the flow's netlist
                       and taps
 culebra_tru.gds       layout with the kit cells merged  --          copy of the flow's GDS
@@ -175,14 +184,22 @@ chip must place the SRAM layout (section 11).
 4.3 Constraints
 ---------------
 
-The SDC is the func and scan SDC as read on the routed database with the ss,
-tt and ff libraries loaded together, written back by the layout tool. It holds
-SDC commands only and needs neither the flow nor the sign-off command's
-helper. Each port delay counts from the clk or pclk pin of the register given
-by -reference_pin, the one nearest the mean clock arrival at the three corners
-together. Sign-off's func mode picks its own register at each corner, so a
-port slack from the view SDC can differ from sign-off's by the distance of
-the view's register from the mean of that corner.
+Each corner has an SDC of its own: the func and scan SDC as read on the
+routed database with only that corner's libraries loaded, written back by
+the layout tool. It holds SDC commands only and needs neither the flow nor
+the sign-off command's helper. Each port delay counts from the clk or pclk
+pin of the register given by -reference_pin, the one nearest the mean clock
+arrival at that corner, which is the register that sign-off's func mode picks
+there. The top reads the SDC of the corner that it times.
+
+Release 1.1 (tag v1.1) still hands over one SDC for all three corners,
+written with the three corners loaded together. Its reference registers
+(u_sequencer.cfg_a[189] for clk, u_apb_regs.captured_solve_time[19] for
+pclk) leave port slacks at ss up to 7.32 ps off sign-off's, because at ss
+they differ from the func mode's own choice in their early and late arrival
+and in the part of the clock tree that they share with the launching
+registers (run record Falling det_valid hold arc, section 5.1). The SDC of
+each corner, written since, removes that difference.
 
 The writer names the slow library in every set_driving_cell, which a session
 with the ff or tt libraries alone can't read (error STA-0115 on the SDC of the
@@ -205,9 +222,9 @@ The following table lists the checks.
 target                  what is read and held against what               bad input
 ======================  ===============================================  ==========================================
 ``views_check_lib``     each corner's view in a netlist of its own,      late clock-to-output of hgt_tvalid 20 ps
-                        clocks propagated and the sign-off derates set,  longer at ss; exactly its two late arcs
-                        against the routed block in a session with       fail
-                        that corner's libraries, the view constraints
+                        clocks propagated and the sign-off derates set,  longer at ss; its two late arcs fail, and
+                        against the routed block in a session with       otherwise exactly the items on which the
+                        that corner's libraries, the view constraints    unchanged ss view fails
                         and the view's SPEF. Every setup, hold and
                         clock-to-output arc of every port, rise and
                         fall, must agree within 2% or 3 ps, whichever
@@ -221,12 +238,13 @@ target                  what is read and held against what               bad inp
                         modulo 4, supply pins on M9, obstructions on
                         M1 to M7 and every reserved M6 and M7 track
                         open.
-``views_check_sdc``     the SDC for SDC commands alone, then read at     the SDC sourcing the sign-off helper,
-                        each corner on the view netlist and SPEF,        naming a register that does not exist and
-                        where every warning of an unmatched object       raising the clk setup uncertainty to
-                        fails. Its worst slacks, by path group and by    40 ps; each of the three is reported
-                        port group, must lie within 2 ps of those of
-                        the func and scan SDC read the same way.
+``views_check_sdc``     each corner's SDC for SDC commands alone, then   the ss SDC sourcing the sign-off helper,
+                        read at its corner on the view netlist and       naming a register that does not exist and
+                        SPEF, where every warning of an unmatched        raising the clk setup uncertainty to
+                        object fails. Its worst slacks, by path group    40 ps; each of the three is reported
+                        and by port group, must lie within 2 ps of
+                        those of the func and scan SDC read the same
+                        way.
 ``views_check_files``   every view against its sha256 in MANIFEST, the   the netlist with the apb_prdata[0]
                         netlist against the flow's netlist and the one   buffer turned into an inverter and the
                         that ``make equiv_routed`` proved (scan_out      GDS cut to its first megabyte, with a
@@ -241,19 +259,21 @@ run the proof, so the proof must have run on the same netlist first.
 -----------
 
 The checks ran on the views of the final layout of S6 [VC], which match the
-MANIFEST of S6 file for file. The abstract check passed, and so did the file
-check once ``make equiv_routed`` had proved the netlist. The Liberty check
-failed at every corner on the det_valid arcs, and the SDC check failed at ss
-on the port slacks (below), so ``make views_check`` failed. The item stands
-among the open items of sign-off (views_check).
+MANIFEST of S6 file for file, and again on the views of a build of commit
+cd2ca49, which writes the SDC of each corner [VS]. That build's LEF, Liberty,
+SPEF, netlist and GDS have the checksums of S6. The abstract check passed, and
+so did the file check once ``make equiv_routed`` had proved the netlist. The
+Liberty check failed at every corner on the det_valid arcs. The single SDC of
+S6 failed at ss on the port slacks, and the SDC of each corner passed at every
+corner [VS] (below). ``make views_check`` therefore still fails, on the
+Liberty check alone. The item stands among the open items of sign-off
+(views_check).
 
-In ``make views_check_bad`` on the same views, the abstract, SDC and file
-checks each failed on their bad input for the reason that the input was made
-for. The Liberty check failed on both late arcs of hgt_tvalid, and also on the
-two det_valid arcs that the ss view misses without any change. Its bad-input
-target asks for exactly the two hgt_tvalid arcs, so it failed, and ``make
-views_check_bad`` with it. Paths through an SRAM rest on their typical model,
-so their figures are estimates.
+In ``make views_check_bad`` [VS], the abstract, SDC and file checks each
+failed on their bad input for the reason that the input was made for, and
+the Liberty check failed on the two late arcs of hgt_tvalid and otherwise on
+exactly the det_valid arcs that the unchanged ss view misses. Paths through an
+SRAM rest on their typical model, so their figures are estimates.
 
 The following table gives, for each port group, the largest difference
 between an arc of the view and the same arc of the routed block, in ps. Each
@@ -291,8 +311,11 @@ _157581_, which both carry det_valid, as switching together, and so counts
 its falling B to Y arc shorter than the block does. With joint inputs timed
 one by one, view and block agree on every entry of the hold table. No fix was
 committed, because the cause lies in the layout timer, so the item stays
-open. The rising setup arc at ss is new on this layout and was not traced to
-this cause.
+open. The rising setup arc at ss is new on this layout. It has the same
+cause: with joint inputs timed one by one in the model writer, it agrees too,
+but the hold arcs of several APB inputs then read up to 21.0 ps below the
+block, on the unsafe side (run record Falling det_valid hold arc, section
+5.2).
 
 The following table gives the insertion delay that each view carries, from
 the clock pin to the earliest and latest register and macro clock pin, rise
@@ -324,10 +347,22 @@ clk on M7 track 2710 and pclk on track 2870, and VDD and VSS on M9. Its
 156,878 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
 all 1,356 reserved M7 tracks are open.
 
-The SDC holds 1,206 commands, all of SDC, and reads with no warning at any
-corner. The following table gives the worst slacks that it gives on the view
-netlist and SPEF, and the largest difference from the func and scan SDC over
-every path group and port group, in ps.
+The SDC of each corner holds 1,190 commands, all of SDC, and reads with no
+warning [VS]. The single SDC of S6 held 1,206 [VC]. The following table gives
+the worst slacks that each gives on the view netlist and SPEF at its corner,
+and the largest difference from the func and scan SDC over every path group
+and port group, in ps. Every slack of the SDC of each corner equals the func
+figure to 0.01 ps [VS].
+
+======  =======  ===========  ==========  ============  ===========  ====================
+corner  run      clk setup    clk hold    pclk setup    pclk hold    largest difference
+======  =======  ===========  ==========  ============  ===========  ====================
+ss      VS       6.75         21.09       4,846.48      39.26        0.00
+tt      VS       105.33       18.94       5,211.37      23.32        0.00
+ff      VS       145.56       12.21       5,412.15      14.50        0.00
+======  =======  ===========  ==========  ============  ===========  ====================
+
+The single SDC of S6, kept in release 1.1, gave the following [VC].
 
 ======  ===========  ==========  ============  ===========  ================================================
 corner  clk setup    clk hold    pclk setup    pclk hold    largest difference from func
@@ -345,8 +380,12 @@ limit of 2 ps. These are setup of the scan ports by 7.32 ps, and by 2.23 to
 2.64 ps the setup and hold of the detector, height and record ports, the hold
 of the scan ports and the clk hold group. The view SDC reads better on each
 of them except the hold of the record ports. The worst clk setup slack at ss
-equals the func figure, and the pclk figures lie within 0.03 ps of it. The
-cause of the ss differences was not diagnosed.
+equals the func figure, and the pclk figures lie within 0.03 ps of it. At
+ss the single SDC's reference registers have the mid arrival of the func
+mode's own within 0.02 ps, but a 2.3 ps narrower spread between early and
+late arrival, and for scan_out[22] they share 5.04 ps more clock
+reconvergence pessimism with the launching register (run record Falling
+det_valid hold arc, section 5.1).
 
 The view netlist is the flow's netlist, and the routed equivalence proved it
 with scan_out taken off (verdict EQUIVALENT, exit 0). The view GDS is the GDS

@@ -242,9 +242,9 @@ both arrivals, and those checks pass.
 The view SDC is therefore not wrong in what it states: each budget counts
 from a named register. The check's 2 ps tolerance assumes that one register
 serves all three corners as closely as the func mode's own choice at each,
-which the new clock tree no longer gives at SS. A remedy would write one SDC
-for each corner from a session of that corner alone, as the Liberty views
-are written. It was not made in this release.
+which the new clock tree no longer gives at SS. The remedy, one SDC for each
+corner written in a session of that corner alone, as the Liberty views are
+written, was made after release 1.1 (section 5.3).
 
 5.2 The SS det_valid setup_rise arc
 -----------------------------------
@@ -270,3 +270,33 @@ FF      agree (hold_fall)                   8, APB hold, view below block
 
 The setting is therefore no fix on the writer's side alone. A block table
 timed with the same setting was not tried in this session.
+
+5.3 One SDC for each corner
+---------------------------
+
+Commit cd2ca49 writes the hand-off SDC once for each corner
+(culebra_tru_ss.sdc, culebra_tru_tt.sdc and culebra_tru_ff.sdc), each in a
+session with only that corner's libraries, and the view SDC check reads the
+SDC of its corner. On a build of cd2ca49, whose final database, netlist, GDS,
+LEF, Liberty and SPEF have the checksums of the sixth run, ``make
+views_check`` and ``make views_check_bad`` ran with the following results.
+
+=====================  =====================================================
+check                  result
+=====================  =====================================================
+views_check_sdc        PASS at SS, TT and FF: 1,190 commands each, no
+                       unmatched object, every worst slack equal to func
+                       (largest difference 0.00 ps)
+view_sdc_reference     at SS the SDC names u_attr.u_box.half_volume[4] and
+                       u_apb_regs.shadow[137], the func mode's own choice;
+                       scan_out[22] reads 104.39 ps under both
+views_check_lib        FAIL on the four det_valid arcs of section 5.2, as
+                       before
+views_check_lef        PASS, 16 items
+views_check_files      PASS, 12 views in the MANIFEST
+views_check_bad        PASS: each check fails on its bad input for its
+                       reason; the Liberty check on the two hgt_tvalid
+                       arcs and otherwise on the unchanged view's items
+=====================  =====================================================
+
+The hand-off of release 1.1 (tag v1.1) still holds the single SDC.
