@@ -98,7 +98,7 @@ views_handoff`` into the ``views`` folder of the build. The same target writes
 ``MANIFEST`` into that folder, which names the commit and the database that the
 views were built from and gives each file's size and sha256. The views are not
 committed. The sign-off command passes on the layout that they come from, also
-with the release bars of release 1.0, but the views themselves are read only
+with the release bars of release 1.1, but the views themselves are read only
 by the project's own checks, one of which stays open (section 4.5).
 
 The following table lists the views.

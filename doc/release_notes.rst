@@ -15,9 +15,11 @@ Culebra-TRU release notes
 
 Release 1.1 hands over the same block as release 1.0 (section 2), with the
 clock trunks drawn by a scripted stage of the flow and every rule check of
-the final layout at zero. Release 1.1 is the commit that adds this part of
-the notes, tagged v1.1 once its release bars pass (section 1.3). Its layout
-is the one built from commit 3d37955. Since 3d37955 only documents, run
+the final layout at zero. Release 1.1 is commit 9e9dad5, which added this
+part of the notes, tagged v1.1 after its release bars passed (section 1.3).
+Later commits add run records, corrections to the documents, a corrected bad
+input of the Vt share check and the SDC of each corner (section 1.5). Its
+layout is the one built from commit 3d37955. Since 3d37955 only documents, run
 records, the tool notes, the wording of the rows of signoff/pending, one bad
 input of the trunk stage (``make trunk_bad``) and the bad-input logic and log
 names of the view checks (flow/views.mk) have changed. No file under rtl,
@@ -25,8 +27,9 @@ model, tb, tests/bench, constraints, no layout stage of flow, no make include
 or synthesis script of tools/, and no sign-off configuration, limits or power
 file has changed since 3d37955.
 
-The sign-off command gives SIGNOFF PASS on this layout (run S6). The
-project's own view check stays open (section 1.5), so the block is released
+The sign-off command gives SIGNOFF PASS on this layout (run S6), and with
+the release bars at 9e9dad5 itself (run R2). The project's own view check
+stays open (section 1.5), so the block is released
 with that item listed and is not fully signed off in the project's own
 terms.
 
@@ -74,8 +77,9 @@ run             command                                                         
 ==============  ==============================================================  =====================================
 sixth-signoff   ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` in a    SIGNOFF PASS, 28 checks; own check
                 clean clone of 3d37955 with an empty build folder, 184 min      views_check fails (listed)
-release bars    ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`` in a   see the run record "Release run of release 1.1"
-                clean clone of the release commit with an empty build folder
+release-1.1     ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`` in a   SIGNOFF PASS, 29 checks, record
+                clean clone of the release commit 9e9dad5 with an empty build   equal in 20 of 20 figures; own
+                folder, 133 min                                                 check views_check fails (listed)
 ==============  ==============================================================  =====================================
 
 The record of the sixth run is the run record "Sixth whole sign-off run", with its output lines
@@ -84,12 +88,22 @@ in runs/excerpts/signoff-3d37955.txt. Its last line was::
     SIGNOFF PASS culebra_tru: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-The release bars had not been run when the release commit was made. They
-compare the run's figures with runs/signoff.csv, which the sixth run wrote.
+The release run (R2) is the run record "Release run of release 1.1", with
+its output lines in runs/excerpts/release-9e9dad5.txt. It compared its
+figures with runs/signoff.csv, which the sixth run wrote, and each equals
+the recorded value. Its last line was::
+
+    SIGNOFF PASS culebra_tru: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+No sign-off row stands in signoff/pending, so the release bars found nothing
+open. The landing checks of 9e9dad5 failed at one step, the bad input of the
+Vt share check, which the trunk stage's dont_touch clock gates broke; it was
+corrected after the release (section 1.5).
 
 The hand-off views are not committed. ``make views_handoff`` rebuilds them
-from the routed database. Two clean builds of 3d37955 and a build of the
-release commit gave the same views. The following table gives the checksums
+from the routed database. Two clean builds of 3d37955 and the release run
+gave the same views. The following table gives the checksums
 of three of them from their MANIFEST.
 
 ===============  ================================================================
@@ -147,8 +161,11 @@ views_check             The falling det_valid hold arc of the Liberty views read
                         185.95 against 176.96 at TT, 157.39 against 150.46 at FF. It errs to the
                         safe side. Its cause is the timing model writer's timing of the two
                         det_valid inputs of one AND2 as switching together. At SS the det_valid
-                        setup_rise arc (3.2 against -1.67 ps) and the view SDC (port slacks 2.2
-                        to 7.3 ps off func, against 2 ps) miss too; neither is diagnosed.
+                        setup_rise arc (3.2 against -1.67 ps) misses from the same cause, and
+                        the view SDC gives port slacks 2.2 to 7.3 ps off func, against 2 ps,
+                        because its one set of reference registers for all corners differs
+                        at SS from the func mode's own (the run record "Falling det_valid
+                        hold arc", section 5).
 placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.421 ns). The
                         routed design meets setup (+15.1 ps at sign-off).
 ======================  ===========================================================================
@@ -158,6 +175,15 @@ count now 129,903. The drawn trunk adds one: it follows the tree builder's
 buffers, the plan's spine along the street with buffers placed by script was
 not built, and the drawn trunk wire is 1.59 times the nets' half perimeter
 (the design review, section 4).
+
+The following changes were made after release 1.1 and are not part of it:
+
+* The hand-off SDC is written once for each corner, in a session with only
+  that corner's libraries (commit cd2ca49). The view SDC check then passes at
+  SS, TT and FF with every slack equal to func, so only the Liberty
+  det_valid arcs keep views_check open.
+* The bad input of the Vt share check leaves the trunk stage's dont_touch
+  cells alone (commit 463ee97), and fails the check at 37.1% SLVT as meant.
 
 1.6 Rebuilding
 --------------
