@@ -184,6 +184,8 @@ The following changes were made after release 1.1 and are not part of it:
   det_valid arcs keep views_check open.
 * The bad input of the Vt share check leaves the trunk stage's dont_touch
   cells alone (commit 463ee97), and fails the check at 37.1% SLVT as meant.
+  The landing checks of 6900479 then passed, 25 steps with one listed miss,
+  in 28 minutes (the run record "Release run of release 1.1", section 6).
 
 1.6 Rebuilding
 --------------

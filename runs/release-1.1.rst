@@ -95,3 +95,14 @@ that stock blocks break too not judged; no device-level LVS on ASAP7; 1,015
 of 84,181 equivalence points resting on 20,000 random cycles; nets with a
 non-default rule held to the LEF's spacing; paths through the SRAMs and
 their power resting on their typical-only views.
+
+6. Landing checks after the release
+===================================
+
+``bash .ci/run``, the README's test command, with its default of 8 cores
+and an empty HOME, ran on a clean clone of commit 6900479 (the release record,
+after the corrected Vt share bad input of 463ee97 and the SDC of each corner
+of cd2ca49) from 05:07:41 to 05:35:57, 28 minutes, with no other run on the
+machine. It ended with ``25 passed, 0 failed`` and one listed miss
+(placed_setup_slack). The FAIL lines in its log are those of the bad inputs,
+each inside a step that passed.
