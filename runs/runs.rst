@@ -36,6 +36,7 @@ gds-repeat         ff380b0  GDS        +10.6            0       +12 FF   0      
 clock-trunk        c77043b  ECO        +6.8             0       +12 FF   0         0        --             129,902
 sixth-signoff      3d37955  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
 release-1.1        9e9dad5  release    +15.1            0       +12 FF   0         0        19,989.1       129,903
+seventh-signoff    2c2a068  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
