@@ -1681,3 +1681,135 @@ to its own QN (tests/cases/scan_broken_chain.tcl) and passes only if the
 simulation fails on that chain alone. The simulation checks shift only. It
 does not check capture, timing or the clock tree, which the sign-off shift
 mode times.
+
+15. Engineering changes
+=======================
+
+A released layout is changed only by a script that starts from the final
+database of the release. The RTL and the stage scripts of the release stay as
+they are, so that make rebuilds that database from the same commit and then
+applies the change. The change writes its own database, DEF, netlist, GDS and
+hand-off views into build/culebra_tru_eco, and it is signed off under its own
+configuration, signoff/culebra_tru_eco.toml, with the limits of the block and a
+frozen table whose start is the final database of the release. A change that
+needs an RTL or test edit carries it as a patch in eco/, which make applies to
+a copy. The change of section 15.2 needs none.
+
+15.1 Port reconvergence
+-----------------------
+
+``make port_reconvergence`` (scripts/port_reconvergence.tcl) walks the nets
+forward from every input port but clk and pclk, through every cell up to the
+first registers, latches, SRAM macros and clock gates. Each cell with two or
+more inputs in the fan-out of the same port is listed with the arrival from
+that port at each of those inputs, the latest at SS and the earliest at FF, on
+wires extracted from the database. The spread is the difference between the
+latest and earliest of those inputs. An input without a timed path from the
+port fails the report.
+
+The following table gives the ports with listed cells on the final database of
+release 1.1.
+
+=====================================  ==========  =======  ===========  ===========
+port                                   cone cells  listed   SS spread    FF spread
+=====================================  ==========  =======  ===========  ===========
+apb_paddr[11:0]                        1301-1307   656-659  297.8 ps     101.2 ps
+apb_psel, apb_penable, apb_pwrite      1211-1217   587-603  297.8 ps     101.2 ps
+apb_pwdata[0]                          541         249      288.9 ps     106.6 ps
+att_ready                              66          19       47.8 ps      17.1 ps
+det_last                               61          3        24.3 ps      4.6 ps
+det_valid                              65          20       67.0 ps      28.3 ps
+hgt_tready                             373         163      52.5 ps      22.1 ps
+=====================================  ==========  =======  ===========  ===========
+
+No other input port reaches a cell on two inputs before its first register.
+
+15.2 det_valid into port_valid
+------------------------------
+
+The front end forms accept, det_valid AND det_ready, in AND2 _126568_, behind
+the two hold buffers of det_valid. For det_valid_q it forms det_valid AND NOT
+rst in AND2 _157571_. Synthesis shared that second gate with the port register
+port_valid, whose next state is accept AND NOT rst, so AND2 _157581_ in front
+of port_valid read det_valid on both inputs, by two branches of the input
+buffer. The timing model writer times two inputs that carry one signal as
+switching together, which put the det_valid hold arc of the Liberty views above
+the block at every corner.
+
+The change uses the cofactor det_valid AND f(det_valid, x) = det_valid AND f(1,
+x). Input B of _157581_ leaves the output of _157571_ and takes NOT rst
+(net11865) directly, so the cell computes det_valid AND det_ready AND NOT rst as
+before, with det_valid on input A alone. The following table gives the edit.
+
+==============  =====  ==================================  ==============================
+cell            pin    net of release 1.1                  net after the change
+==============  =====  ==================================  ==============================
+_157581_ AND2   A      _034902_ (accept)                   _034902_ (accept), unchanged
+_157581_ AND2   B      _066598_ (det_valid AND NOT rst)    net11865 (NOT rst)
+==============  =====  ==================================  ==============================
+
+flow/eco_det_valid.tcl finds the cell by query in the cone of det_valid: the
+only AND2 with both inputs in the cone, each driven by an AND2 that has one
+input in the cone. It cuts the branch that arrives earlier at FF, which is B
+(117.7 ps from the port against 145.9 ps on A). The earliest det_valid arrival
+at port_valid therefore moves onto the branch through the hold buffers. The
+latest does not move, since A is also the later branch at SS (627.4 against
+560.4 ps). The script stops if it finds no such cell, or more than one.
+
+No cell is added, removed, resized or moved, so placement, fill, the clock
+tree and the drawn trunks are those of the release. Only the net that loses
+the pin (_066598_) and the net that gains it (net11865) lose their wires and
+are routed again. ``make eco_nets`` compares the DEF of the change with that of
+the release and fails if any other net, supply shape, cell or pin differs.
+
+Reset and scan are unchanged through the cone. port_valid is still cleared by
+rst through input B, and det_valid_q still by _157571_. The scan chains, their
+order and the SE and SI connections are those of the release, and in shift
+scan_en selects SI at every flop of the cone as before.
+
+With det_valid on one input of _157581_, each det_valid arc of the Liberty
+views is expected to equal the block within the tolerance of the view check.
+The other 19 listed cells of det_valid lie behind _126568_ and read accept in
+both polarities: accept itself (_034902_) and NOT accept and its inverse
+(_034903_, _066637_, _066638_). They form the two-way choices of the pixel
+counter, tile_open, tile_owner, fill_wait, det_ready and tile_start, in which a
+select reaches one AND term directly and the other inverted. They are left as
+they are. In eight counter cells synthesis put _066638_ on two inputs of one
+AND term, which changes nothing in the function.
+
+15.3 Other listed ports
+-----------------------
+
+The other listed ports are left unchanged, because their Liberty arcs agree
+with the block. APB inputs are timed on pclk with 4.0 ns budgets and reach the
+register decode and the read multiplexer in both polarities. att_ready and
+hgt_tready are the stall inputs of the two output streams, and det_last reaches
+the close and early terms of the tile tracking. The following table gives the
+largest difference of any arc of each group of ports between the views of the
+change and its routed database (``make eco_targets ECO_TARGETS=views_check_lib``,
+run record "det_valid engineering change", version 1). The check allows 2% or
+3 ps.
+
+=================  ======================  ==========  ==========  ==========
+group              listed ports            SS          TT          FF
+=================  ======================  ==========  ==========  ==========
+detector           det_valid, det_last     0.85 ps     0.50 ps     0.58 ps
+heights            hgt_tready              0.85 ps     0.41 ps     0.54 ps
+records            att_ready               0.66 ps     0.41 ps     0.48 ps
+apb                APB inputs              0.78 ps     0.65 ps     0.42 ps
+=================  ======================  ==========  ==========  ==========
+
+15.4 Sign-off of the change
+---------------------------
+
+The frozen table of signoff/culebra_tru_eco.toml keeps ports, pins, pin order,
+outline, clock tree and placement against the final database of release 1.1,
+with nothing under except, since the change alters no cell. Its goals are the
+figures of section 15.2: no cell added, removed, resized or moved, and two nets
+routed again. The synthesized netlist of the release stays the reference of
+equivalence, because the function does not change. ``make eco_checks`` runs the
+project's own checks on the change's database: the net comparison, the three
+rule checks, the clock check, the Vt share, the scan shift simulation, the
+equivalence of the change's netlist with the RTL, the four-state reset run on
+that netlist and the view checks. ``make signoff`` builds the release's
+database, signs it off, applies the change and signs off the change.
