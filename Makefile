@@ -305,11 +305,14 @@ include tools/equiv.mk
 include tools/reset_x.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/eco_det_valid.mk
 
 # ---------------------------------------------------------------- sign-off
 # make signoff rebuilds what is missing or changed up to the GDS and the
 # hand-off views, runs the sign-off command on the whole configuration and
-# then every own check of the project. It fails if either fails.
+# then every own check of the project. It then applies the det_valid
+# engineering change to that database and does the same for the change
+# under its own configuration. It fails if any of the four fails.
 .PHONY: signoff own_checks
 
 SIGNOFF_CORES ?= 4
@@ -318,10 +321,13 @@ SIGNOFF_ARGS  ?=
 own_checks: check_floorplan check_outline check_rules check_clock check_vt_share \
             scan_shift equiv equiv_routed reset_x bench_access views_check
 
-signoff: final gds views_handoff
+signoff: final gds views_handoff eco_handoff
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) -k own_checks; own=$$?; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); eco_status=$$?; \
+	  $(MAKE) eco_checks; eco_own=$$?; \
 	  echo "sign-off exit $$status, own checks exit $$own"; \
-	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+	  echo "change: sign-off exit $$eco_status, own checks exit $$eco_own"; \
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco_own -eq 0 ]
 
 include tests/bench/bench.mk
