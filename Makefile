@@ -51,8 +51,15 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl
 all: place def picture check_floorplan
 
 # ---------------------------------------------------------------- synthesis
+# With FROZEN_LAYOUT set, as in the checks of an engineering change,
+# synthesis and the layout stages have no rules, so the files of a build
+# folder are taken as they are. A variable reaches nested makes, which an
+# option such as -o does not.
+FROZEN_LAYOUT ?=
+
 synth: $(BUILD_DIR)/1_synth.v
 
+ifeq ($(FROZEN_LAYOUT),)
 $(BUILD_DIR)/synth.sig: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
 	$(call signature,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS))
 
@@ -60,6 +67,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.sig
 	@mkdir -p $(LOG_DIR) $(SYNTH_DIR)
 	$(call synthesize,$(LOG_DIR)/1_synth.log)
 	cp $(SYNTH_DIR)/$(DESIGN).v $@
+endif
 
 # ---------------------------------------------------------------- rules
 RULES := $(BUILD_DIR)/rules/padding.tcl $(BUILD_DIR)/rules/trunk.tcl $(BUILD_DIR)/rules/reserved_tracks.tcl
@@ -86,12 +94,14 @@ $(BUILD_DIR)/rules/reserved_tracks.tcl: $(BUILD_DIR)/rules.sig
 define stage
 $(1): $(BUILD_DIR)/$(2)
 
+ifeq ($(FROZEN_LAYOUT),)
 $(BUILD_DIR)/$(1).sig: $(3) $(4) $(FLOW_COMMON) FORCE
 	$$(call signature,$(3) $(4) $(FLOW_COMMON),)
 
 $(BUILD_DIR)/$(2): $(BUILD_DIR)/$(1).sig
 	@mkdir -p $(LOG_DIR)
 	$$(call layout,$(3),$(LOG_DIR)/$(1).log)
+endif
 endef
 
 $(eval $(call stage,floorplan,2_floorplan.odb,flow/floorplan.tcl,$(BUILD_DIR)/1_synth.v $(SDC_FILES) $(BUILD_DIR)/rules/reserved_tracks.tcl))

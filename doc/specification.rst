@@ -1708,18 +1708,18 @@ latest and earliest of those inputs. An input without a timed path from the
 port fails the report.
 
 The following table gives the ports with listed cells on the final database of
-release 1.1.
+release 1.1 (run record "det_valid engineering change", section 1).
 
 =====================================  ==========  =======  ===========  ===========
 port                                   cone cells  listed   SS spread    FF spread
 =====================================  ==========  =======  ===========  ===========
-apb_paddr[11:0]                        1301-1307   656-659  297.8 ps     101.2 ps
-apb_psel, apb_penable, apb_pwrite      1211-1217   587-603  297.8 ps     101.2 ps
-apb_pwdata[0]                          541         249      288.9 ps     106.6 ps
-att_ready                              66          19       47.8 ps      17.1 ps
-det_last                               61          3        24.3 ps      4.6 ps
-det_valid                              65          20       67.0 ps      28.3 ps
-hgt_tready                             373         163      52.5 ps      22.1 ps
+apb_paddr[11:0]                        1301-1307   656-659  390.7-400.6  147.1 ps
+apb_psel, apb_penable, apb_pwrite      1211-1217   587-603  400.6 ps     147.1 ps
+apb_pwdata[0]                          541         249      400.6 ps     150.6 ps
+att_ready                              66          19       50.7 ps      18.3 ps
+det_last                               61          3        23.4 ps      5.0 ps
+det_valid                              65          20       76.1 ps      32.6 ps
+hgt_tready                             373         163      56.6 ps      22.1 ps
 =====================================  ==========  =======  ===========  ===========
 
 No other input port reaches a cell on two inputs before its first register.
@@ -1751,10 +1751,10 @@ _157581_ AND2   B      _066598_ (det_valid AND NOT rst)    net11865 (NOT rst)
 flow/eco_det_valid.tcl finds the cell by query in the cone of det_valid: the
 only AND2 with both inputs in the cone, each driven by an AND2 that has one
 input in the cone. It cuts the branch that arrives earlier at FF, which is B
-(117.7 ps from the port against 145.9 ps on A). The earliest det_valid arrival
+(206.0 ps from the port against 238.6 ps on A). The earliest det_valid arrival
 at port_valid therefore moves onto the branch through the hold buffers. The
-latest does not move, since A is also the later branch at SS (627.4 against
-560.4 ps). The script stops if it finds no such cell, or more than one.
+latest does not move, since A is also the later branch at SS (784.2 against
+708.2 ps). The script stops if it finds no such cell, or more than one.
 
 No cell is added, removed, resized or moved, so placement, fill, the clock
 tree and the drawn trunks are those of the release. Only the net that loses

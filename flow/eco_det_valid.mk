@@ -11,12 +11,11 @@ ECO_INPUTS := flow/eco_det_valid.tcl flow/port_cone.tcl $(ROUTE_FLOW) $(STAGE_SD
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
 # The checks on the change run in a second make whose build folder is the
-# change's own. The base files that they read unchanged are linked there,
-# and -o keeps that make from rebuilding the change's database or them.
+# change's own, with the layout stages frozen. The base files that they
+# read unchanged are linked there.
 ECO_LINKED := 1_synth.v synth 2_floorplan.odb 6_place.odb scan_chains.txt
-ECO_MAKE    = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-              RESET_X_NETLIST=$(ECO_BUILD)/final.v \
-              $(addprefix -o $(ECO_BUILD)/,11_final.odb final.def final.v $(filter-out synth scan_chains.txt,$(ECO_LINKED)))
+ECO_MAKE    = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) FROZEN_LAYOUT=1 \
+              SIGNOFF_CONFIG=$(ECO_CONFIG) RESET_X_NETLIST=$(ECO_BUILD)/final.v
 
 # The rules below name files of the change's build folder, which the
 # second make has as its own build folder and must not rebuild.
@@ -25,10 +24,10 @@ ifneq ($(BUILD_DIR),$(ECO_BUILD))
 # ---------------------------------------------------------------- change
 eco_det_valid: $(ECO_BUILD)/11_final.odb
 
-$(ECO_BUILD)/eco.sig: $(BUILD_DIR)/11_final.odb $(ECO_INPUTS) $(FLOW_COMMON) FORCE
+$(ECO_BUILD)/eco_det_valid.sig: $(BUILD_DIR)/11_final.odb $(ECO_INPUTS) $(FLOW_COMMON) FORCE
 	$(call signature,$(BUILD_DIR)/11_final.odb $(ECO_INPUTS) $(FLOW_COMMON),)
 
-$(ECO_BUILD)/11_final.odb: $(ECO_BUILD)/eco.sig
+$(ECO_BUILD)/11_final.odb: $(ECO_BUILD)/eco_det_valid.sig
 	@mkdir -p $(ECO_LOG)
 	@for file in $(ECO_LINKED); do ln -sfn $(abspath $(BUILD_DIR))/$$file $(ECO_BUILD)/$$file; done
 	ECO_DIR=$(ECO_BUILD) $(call layout,flow/eco_det_valid.tcl,$(ECO_LOG)/eco_det_valid.log)

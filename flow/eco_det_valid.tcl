@@ -20,7 +20,7 @@ set_routing_layers -signal $signal_layers -clock M6-M7
 
 set block [ord::get_db_block]
 set extraction_rules $kit_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 # ---------------------------------------------------------------- find
 # An AND2 whose two inputs are each an AND2 of det_valid with another
@@ -97,7 +97,7 @@ foreach net $rerouted {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $eco_dir/eco_violations.rpt -verbose 1
+detailed_route -output_drc $eco_dir/eco_det_valid_violations.rpt -verbose 1
 check_wiring
 
 set handle [open $eco_dir/eco_nets.txt w]
@@ -122,7 +122,7 @@ write_verilog -remove_cells $physical_only $eco_dir/final.v
 
 # ---------------------------------------------------------------- reports
 set violations 0
-set handle [open $eco_dir/eco_violations.rpt]
+set handle [open $eco_dir/eco_det_valid_violations.rpt]
 foreach line [split [read $handle] \n] {
   if {[regexp {^\s*srcs:} $line]} {
     incr violations
@@ -131,14 +131,14 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
-set handle [open $eco_dir/eco.rpt w]
+set handle [open $eco_dir/eco_det_valid.rpt w]
 puts $handle [format "router_violations %7d" $violations]
 puts $handle [format "cells_edited      %7d" [llength $edits]]
 puts $handle [format "nets_rerouted     %7d" [llength $rerouted]]
 report_stage_slack $handle
 close $handle
-set handle [open $eco_dir/eco.rpt]
+set handle [open $eco_dir/eco_det_valid.rpt]
 puts [read $handle]
 close $handle
-report_checks -from [get_ports $eco_port] -path_delay max -group_path_count 5 -format end > $eco_dir/eco_timing.rpt
-report_checks -from [get_ports $eco_port] -path_delay min -group_path_count 5 -format end >> $eco_dir/eco_timing.rpt
+report_checks -from [get_ports $eco_port] -path_delay max -group_path_count 5 -format end > $eco_dir/eco_det_valid_timing.rpt
+report_checks -from [get_ports $eco_port] -path_delay min -group_path_count 5 -format end >> $eco_dir/eco_det_valid_timing.rpt

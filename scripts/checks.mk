@@ -209,3 +209,34 @@ view_sdc_reference: scripts/view_sdc_reference.tcl $(BUILD_DIR)/views/$(DESIGN)_
 	    || { tail -20 $(PROBE_DIR)/reference_$$side.log; exit 1; }; \
 	  sed -n '/^reference /,/slack (/p' $(PROBE_DIR)/reference_$$side.log; \
 	done
+
+# ---------------------------------------------------------------- port reconvergence
+# Cells in the fan-out of an input port, before its first registers, that
+# the port reaches by two or more inputs, with the arrival at each input.
+# port_reconvergence_bad succeeds only if the report lists the AND2 that
+# its case joins into two branches of det_data[0], with an arrival at SS
+# and FF at both inputs.
+.PHONY: port_reconvergence port_reconvergence_bad
+RECONVERGENCE_SCRIPTS := scripts/port_reconvergence.tcl flow/port_cone.tcl flow/corners.tcl
+
+port_reconvergence: $(RULE_DB) $(RECONVERGENCE_SCRIPTS) $(STAGE_SDC)
+	@mkdir -p $(LOG_DIR)
+	@REPORT_DB=$(RULE_DB) REPORT_FILE=$(BUILD_DIR)/port_reconvergence.rpt \
+	  $(call layout,scripts/port_reconvergence.tcl,$(LOG_DIR)/port_reconvergence.log)
+	@sed -n '/^Ports with listed cells/,/^port_reconvergence:/p' $(LOG_DIR)/port_reconvergence.log
+
+# RECONVERGENCE_CASE can name another case file.
+RECONVERGENCE_CASE ?= tests/cases/port_reconvergence_bad.tcl
+
+port_reconvergence_bad: $(RULE_DB) $(RECONVERGENCE_SCRIPTS) $(STAGE_SDC) $(RECONVERGENCE_CASE)
+	@mkdir -p $(LOG_DIR)
+	@rm -f $(BUILD_DIR)/port_reconvergence_bad.rpt
+	@if ! CHECK_CASE=$(RECONVERGENCE_CASE) REPORT_DB=$(RULE_DB) REPORT_FILE=$(BUILD_DIR)/port_reconvergence_bad.rpt \
+	    $(LAYOUT) -log $(LOG_DIR)/port_reconvergence_bad.log scripts/port_reconvergence.tcl > /dev/null 2>&1; then \
+	  tail -20 $(LOG_DIR)/port_reconvergence_bad.log; echo "port_reconvergence failed on the bad case"; exit 1; \
+	elif awk '$$1 == "det_data[0]" && $$2 == "port_reconvergence_bad" && ($$4 == "A" || $$4 == "B") \
+	    && $$5 ~ /^-?[0-9]+(\.[0-9]+)?$$/ && $$6 ~ /^-?[0-9]+(\.[0-9]+)?$$/ { pins[$$4] = 1 } \
+	    END { exit !(("A" in pins) && ("B" in pins)) }' $(BUILD_DIR)/port_reconvergence_bad.rpt; then \
+	  grep -E '^port_reconvergence_bad:' $(LOG_DIR)/port_reconvergence_bad.log; \
+	  awk '$$1 == "det_data[0]" && $$2 == "port_reconvergence_bad"' $(BUILD_DIR)/port_reconvergence_bad.rpt; \
+	else echo "port_reconvergence did not list port_reconvergence_bad with arrivals at A and B from det_data[0]"; exit 1; fi

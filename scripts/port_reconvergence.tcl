@@ -24,7 +24,7 @@ if {[info exists ::env(CHECK_CASE)]} {
 }
 
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------- stops
 source [file join [file dirname [info script]] .. flow port_cone.tcl]
