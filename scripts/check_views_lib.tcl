@@ -233,6 +233,9 @@ proc agree {view block} {
   return [expr {abs($view - $block) <= max(3.0, 0.02 * abs($block))}]
 }
 
+# CHECK_PORTS can name ports whose every arc is printed, view and block.
+set listed_ports [expr {[info exists ::env(CHECK_PORTS)] ? $::env(CHECK_PORTS) : {}}]
+
 set failures {}
 set input_labels  {setup_rise setup_fall hold_rise hold_fall}
 set output_labels {late_rise late_fall early_rise early_fall}
@@ -249,6 +252,9 @@ foreach entry $block_ports {
   foreach label [expr {$direction eq "input" ? $input_labels : $output_labels}] view $view_arcs block $block_arcs {
     if {$view eq "-" && $block eq "-"} {
       continue
+    }
+    if {$name in $listed_ports} {
+      puts [format "arc %s %s %s: view %s, block %s" $corner $name $label $view $block]
     }
     dict set summary $group arcs [expr {[dict get $summary $group arcs] + 1}]
     if {$block ne "-"} {
