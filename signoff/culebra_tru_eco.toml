@@ -20,8 +20,11 @@ gds   = "build/culebra_tru_eco/final.gds"
 # ---------------------------------------------------------------- frozen
 # The change moves one input pin of one cell to another net and adds,
 # removes, resizes or moves no cell, so nothing stands under except.
+# The start is the release's final DEF, written with its final database:
+# the sign-off command's OpenROAD reads an older database schema than the
+# one the layout stages write (see the tools' notes).
 [frozen]
-start  = "build/culebra_tru/11_final.odb"
+start  = "build/culebra_tru/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "metal change on the final database of release 1.1, one input pin moved to another net"
 
