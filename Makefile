@@ -351,3 +351,4 @@ signoff: final gds views_handoff eco_handoff
 	[ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco_own -eq 0 ]
 
 include tests/bench/bench.mk
+include tests/mutants/survivors_b.mk
