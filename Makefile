@@ -352,3 +352,4 @@ signoff: final gds views_handoff eco_handoff
 
 include tests/bench/bench.mk
 include tests/mutants/survivors_a.mk
+include tests/mutants/survivors_b.mk
