@@ -32,8 +32,8 @@ define attr_bench
 	@timeout 600 $(1)/tb_attr +verilator+seed+1 > $(1)/run.log 2>&1 || true
 endef
 
-# mutant_copy NUMBER, SOURCE: SOURCE patched by tests/cases/mutant_NUMBER.sed
-define mutant_copy
+# survivor_copy NUMBER, SOURCE: SOURCE patched by tests/cases/mutant_NUMBER.sed
+define survivor_copy
 	@mkdir -p $(SURVIVOR_DIR)/mutant_$(1)
 	@sed -f tests/cases/mutant_$(1).sed $(2) > $(SURVIVOR_DIR)/mutant_$(1)/$(notdir $(2))
 	@if cmp -s $(2) $(SURVIVOR_DIR)/mutant_$(1)/$(notdir $(2)); then \
@@ -64,7 +64,7 @@ mutants_b: $(RTL_FILES) $(LANE_PROBE) tb/culebra_tru_tb.sv design.json
 # ---------------------------------------------------------------- mutants
 # Each mutated copy must fail, and for its own reason alone.
 mutants_b_bad: mutants_b
-	$(call mutant_copy,21,rtl/tru_solver.sv)
+	$(call survivor_copy,21,rtl/tru_solver.sv)
 	$(call lane_build,$(SURVIVOR_DIR)/mutant_21,$(patsubst rtl/tru_solver.sv,$(SURVIVOR_DIR)/mutant_21/tru_solver.sv,$(RTL_FILES)))
 	@log=$(SURVIVOR_DIR)/mutant_21/$(LANE_LOG); \
 	  if BENCH_DIR=$(SURVIVOR_DIR)/mutant_21 $(BENCH_SCRIPT) run $(LANE_RUN); then \
@@ -77,7 +77,7 @@ mutants_b_bad: mutants_b
 	    grep -E '^ERROR at cycle|^lane clocks: lane 1, tile' $$log; echo "mutant 21 killed by the lane clock probe"; \
 	  fi
 
-	$(call mutant_copy,100,rtl/tru_sram_256x128.sv)
+	$(call survivor_copy,100,rtl/tru_sram_256x128.sv)
 	@if tests/memories/run.sh $(SURVIVOR_DIR)/mutant_100/tru_sram_256x128.sv $(SURVIVOR_DIR)/mutant_100 \
 	    > $(SURVIVOR_DIR)/mutant_100/result.txt; then \
 	  echo "FAIL: mutant 100 passed"; exit 1; \
@@ -88,7 +88,7 @@ mutants_b_bad: mutants_b
 	  echo "mutant 100 killed by the wrapper testbench"; \
 	fi
 
-	$(call mutant_copy,108,rtl/tru_attr_box.sv)
+	$(call survivor_copy,108,rtl/tru_attr_box.sv)
 	$(call attr_bench,$(SURVIVOR_DIR)/mutant_108,$(SURVIVOR_DIR)/mutant_108/tru_attr_box.sv)
 	@if grep -q '^PASS' $(SURVIVOR_DIR)/mutant_108/run.log; then \
 	  echo "FAIL: mutant 108 passed"; exit 1; \
