@@ -138,7 +138,10 @@ COMMIT or first beat after a reset ends                det_ready rises once the 
 The registers sit in the pclk domain and are reached by APB with no wait
 state. Addresses are byte addresses; bits not listed read 0 and ignore writes.
 An access to an address not listed completes with apb_pslverr high, writes
-nothing and reads 0. The following table lists the registers.
+nothing and reads 0. apb_prdata and apb_pslverr take the values of an access
+at the end of its setup phase and keep them through the access phase and the
+pclk cycle after it. After a pclk cycle with apb_psel low both are 0 until the
+next setup phase ends. The following table lists the registers.
 
 =======  ==========  ====  ==========================================================
 offset   name        type  fields (reset value)

@@ -292,16 +292,19 @@ peak       the largest d for a bump, the smallest d for a pit
 area       count of box pixels with d >= T (bump) or d <= -T (pit)
 =========  ===========================================================
 
-The record fields, their widths and saturation are given in the interface
-specification, section 2.4.
+The box pass counts the words that return from the readback port, so it
+takes each word right at any readback latency, not only at the five cycles of
+section 7.7. The record fields, their widths and saturation are given in the
+interface specification, section 2.4.
 
 6. Memories
 ===========
 
 Every macro is single-ported, with one access a cycle. Read data is registered
 at each macro before any bank select, and address, enables and write data come
-from registers at the macro. Schedules are conflict-free by construction: no
-arbitration sits in the solver loop.
+from registers at the macro. The read register of a macro is loaded only by a
+read, and holds its word through writes and idle cycles. Schedules are
+conflict-free by construction: no arbitration sits in the solver loop.
 
 6.1 RHS buffers and fine heights
 --------------------------------
@@ -343,7 +346,8 @@ two requests in one cycle.
 
 On level 0 the lanes take the adjacent rows r = LANES g to r + LANES - 1 of
 group g. On levels 1 to 4 lanes 0 and 1 take rows 2g and 2g + 1, and the
-clocks of the other lanes stop. Within a group the items run over the words
+clocks of the other lanes stop. Every lane clock is stopped while the solver
+is idle (solver_idle high). Within a group the items run over the words
 w = 0 to W - 1, and the groups follow in order. A lane updates word w when the
 next item has brought word w + 1, so the left and right neighbours come from
 a window of three words in the shared read registers. The first and last word
@@ -1691,7 +1695,8 @@ they are, so that make rebuilds that database from the same commit and then
 applies the change. The change writes its own database, DEF, netlist, GDS and
 hand-off views into build/culebra_tru_eco, and it is signed off under its own
 configuration, signoff/culebra_tru_eco.toml, with the limits of the block and a
-frozen table whose start is the final database of the release. A change that
+frozen table whose start is the final DEF of the release, which the stage
+that writes the final database writes beside it. A change that
 needs an RTL or test edit carries it as a patch in eco/, which make applies to
 a copy. The change of section 15.2 needs none.
 
@@ -1803,8 +1808,9 @@ apb                APB inputs              0.78 ps     0.65 ps     0.42 ps
 ---------------------------
 
 The frozen table of signoff/culebra_tru_eco.toml keeps ports, pins, pin order,
-outline, clock tree and placement against the final database of release 1.1,
-with nothing under except, since the change alters no cell. Its goals are the
+outline, clock tree and placement against the final DEF of release 1.1 (the
+sign-off command's reader refuses the schema of the final database; tools'
+notes, section 7), with nothing under except, since the change alters no cell. Its goals are the
 figures of section 15.2: no cell added, removed, resized or moved, and two nets
 routed again. The synthesized netlist of the release stays the reference of
 equivalence, because the function does not change. ``make eco_checks`` runs the
@@ -1812,4 +1818,5 @@ project's own checks on the change's database: the net comparison, the three
 rule checks, the clock check, the Vt share, the scan shift simulation, the
 equivalence of the change's netlist with the RTL, the four-state reset run on
 that netlist and the view checks. ``make signoff`` builds the release's
-database, signs it off, applies the change and signs off the change.
+database and the change, and signs off first the release's database and then
+the change, each under its own configuration and with the own checks.

@@ -32,8 +32,8 @@ output in every cycle, valid or not, and so the mutant is not equivalent.
 Neither the Culebra-TRU interface (section 3, Registers) nor the
 specification (section 9.1, Resets) says what the two outputs show outside
 the access phase, and APB leaves it open. The new test therefore rests on the
-following statement, which is proposed for section 3 of the Culebra-TRU
-interface and is not in it yet:
+following statement, which was added to section 3 of the Culebra-TRU
+interface with this record:
 
     apb_prdata and apb_pslverr take the values of an access at the end of its
     setup phase and keep them through the access phase and the pclk cycle
@@ -152,8 +152,8 @@ sign-off mutants with the second seed      19 and 96 survive       not run again
 The sign-off mutants check compiles only the sign-off testbench, which did not
 change, so survivor 19 stays a survivor there and was not run again. It is
 caught only by ``make mutants_a_bad``, which is not part of the landing checks
-or of ``make signoff``. The test of survivor 19 checks the proposed statement
-above, which goes beyond the Culebra-TRU interface until it is added there.
+or of ``make signoff``. The test of survivor 19 checks the statement above,
+which the Culebra-TRU interface, section 3, now holds.
 The testbench resets the pclk side only at its start, so accesses during
 presetn and the clear that presetn adds are not checked. The proof of survivor 96
 covers the sequencer alone and rests on the builder's order of tile_start and

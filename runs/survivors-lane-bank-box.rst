@@ -139,8 +139,11 @@ check still counts all three as survivors. The sign-off check was not rerun.
 
 Mutants 100 and 108 are equivalent at the block's ports, for the reasons of
 section 1, and mutant 21 changes only the power. The tests check rules that
-the specification does not state yet. The smallest statements that would
-cover them are these:
+the specification did not state. The following statements were added to the
+specification with this record (Every lane clock is stopped while the solver is
+idle in section 7.1, the read register in section 6, the readback latency in
+section 5.2); the first is narrower than proposed, since the probe checks only
+the idle cycles:
 
 * Section 7.1: a lane's clock runs only while rst is high or one of its
   stages (cycles T + 6 to T + 8 of section 7.2) holds an item, so every lane
