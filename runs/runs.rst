@@ -37,8 +37,17 @@ clock-trunk        c77043b  ECO        +6.8             0       +12 FF   0      
 sixth-signoff      3d37955  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
 release-1.1        9e9dad5  release    +15.1            0       +12 FF   0         0        19,989.1       129,903
 seventh-signoff    2c2a068  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
+det-valid-eco      97a2aca  ECO        +6.8             0       +12 FF   0         0        19,989.1       129,903
+det-valid-eco      3f854a8  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
+det-valid-eco      7b948a4  release    +15.1            0       +12 FF   0         0        19,989.1       129,903
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
 its own, and gives the commit of the frozen RTL and the outline that its
 synthesis sets.
+
+The records bench-mutants, survivors-apb-sequencer and
+survivors-lane-bank-box give the project's own tests of mutants that the
+sign-off testbench cannot see. The det_valid change rows are its version 1
+on the build of this machine (ECO, flow figures), its eighth whole sign-off
+run and its release run.
