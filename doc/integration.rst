@@ -41,6 +41,9 @@ VS    ``make views_check views_check_bad`` on the views of a   checks of the SDC
       third build, of commit cd2ca49, whose final database,    corner
       netlist and GDS are those of S6 (run record Falling
       det_valid hold arc, section 5.3)
+EC    ``make eco_checks`` on the det_valid engineering change  checks of the views of
+      of release 1.2 (run record det_valid engineering         release 1.2
+      change, section 4)
 ====  =======================================================  ===========================
 
 Figures that rest on the abstract SRAM model (typical corner only, with a 10%
@@ -99,7 +102,9 @@ views_handoff`` into the ``views`` folder of the build. The same target writes
 views were built from and gives each file's size and sha256. The views are not
 committed. The sign-off command passes on the layout that they come from, also
 with the release bars of release 1.1, but the views themselves are read only
-by the project's own checks, one of which stays open (section 4.5).
+by the project's own checks. On the views of release 1.1 one of them stays
+open (section 4.5). Release 1.2 hands over the views of the det_valid
+engineering change, on which every view check passes (section 4.6).
 
 The following table lists the views.
 
@@ -398,6 +403,82 @@ file             sha256
 culebra_tru.v    6756fbddb2f1fbece8980561e00c84dbd5160be3ba6af454147d23b19093199b
 culebra_tru.gds  e41acabd5125e4407b84f1854a5f24514b2ea1f034e6ead093e028713e257f30
 ===============  ================================================================
+
+4.6 Views of release 1.2
+------------------------
+
+Release 1.2 hands over the layout of the det_valid engineering change
+(specification, section 15.2): input B of the AND2 _157581_ in front of the
+port register port_valid moves from det_valid AND NOT rst to NOT rst, and
+the two nets whose pins changed are routed again. No cell, pin, clock tree
+shape or supply shape moved, so sections 5 to 11 hold for it unchanged. Its
+views are written by ``make eco_handoff`` into build/culebra_tru_eco/views,
+with a MANIFEST of their own, and the views of sections 4.1 to 4.5 stay
+those of release 1.1. The figures of this section come from the build of
+the change on this machine [EC] (run record "det_valid engineering change",
+sections 3 and 4), whose change database, netlist, GDS and views have the
+checksums of the change in the clean ``make signoff`` of that record,
+section 5.
+
+``make views_check`` passes on the views of the change at every corner: the
+Liberty check, the abstract, the SDC of each corner and the files. The
+following table gives the det_valid arcs of the views of the change against
+the block, in ps. Each agrees within 0.01 ps.
+
+======  ===========  ========  ========
+corner  arc          view      block
+======  ===========  ========  ========
+ss      setup, rise  -1.68     -1.678
+ss      setup, fall  11.69     11.689
+ss      hold, rise   184.88    184.880
+ss      hold, fall   185.48    185.476
+tt      setup, rise  -14.20    -14.203
+tt      setup, fall  -5.86     -5.860
+tt      hold, rise   148.64    148.639
+tt      hold, fall   150.55    150.553
+ff      setup, rise  -20.72    -20.721
+ff      setup, fall  -12.59    -12.587
+ff      hold, rise   128.20    128.202
+ff      hold, fall   132.79    132.789
+======  ===========  ========  ========
+
+The det_valid hold arcs fall by 11 to 50 ps from those of release 1.1
+(235.13 to 185.48 ps for the falling hold arc at ss, 157.39 to 132.79 ps at
+ff), since the earliest det_valid path into port_valid now runs through the
+two hold buffers of det_valid. A top that budgeted det_valid against the
+views of release 1.1 holds against these with more margin. The following
+table gives the largest difference of any arc of each group of ports between
+view and block, in ps.
+
+=========  =====  =====  =====  ===============================
+group      ss     tt     ff     largest of the three
+=========  =====  =====  =====  ===============================
+detector   0.85   0.50   0.58   det_ready late, fall (ss)
+heights    0.85   0.41   0.54   hgt_tdata[126] late, rise (ss)
+records    0.66   0.41   0.48   att_data[63] late, fall (ss)
+apb        0.78   0.65   0.42   apb_prdata[10] late, fall (ss)
+scan       1.10   0.53   0.60   scan_out[2] late, fall (ss)
+=========  =====  =====  =====  ===============================
+
+The SDC of each corner gives every worst slack of the func SDC to 0.01 ps,
+with the figures of the table of section 4.5 [EC]. The abstract keeps the
+pins, size and reserved tracks of release 1.1; it holds 156,880 obstruction
+shapes, two more than release 1.1, from the two rerouted nets. The following
+table gives the checksums of the MANIFEST of the change's views.
+
+==================  ================================================================
+file                sha256
+==================  ================================================================
+culebra_tru.lef     0805eb6e2782619ec25beb9935462815201f2ef3e0747080564ee81666e12622
+culebra_tru_ss.lib  7bdb12dd39b0a4ba515e05e8f6edeb28e50d7798376eb150ee10fa1dbe5d0347
+culebra_tru_tt.lib  66e89670abb3925046156c50b8aaf7f90a2be4c89a2ed9a8391a98bbfc468326
+culebra_tru_ff.lib  96038498e0342e7300dca8ec566ba990dd9828ceddcb14a06756398637f6cc97
+culebra_tru_ss.sdc  ed620640e4319c7f44d929325e3be6d1613e6a9328f377dea4de7614993aa019
+culebra_tru_tt.sdc  23ab9bac9bad73ff0ac42981f9bd2c51641b7b4fe41fb736fd80ade4fc432a2c
+culebra_tru_ff.sdc  c9644a7ebc02ed79bcb6df0d97c3609a732733061b5f5110646781121f574e99
+culebra_tru.v       ac7ad60a7b8778ed127a9c57036cec2fc3ac50a8118a539969f124acb390c0b8
+culebra_tru.gds     721bce00c6d4ad785e2342a6d14c3583f184d0eaf6e1686db01d0b3aeb472c26
+==================  ================================================================
 
 5. Placement
 ============

@@ -1,24 +1,199 @@
 .. ======================================================================
 .. release_notes.rst
-.. Releases 1.1 and 1.0 of the culebra_tru block
+.. Releases 1.2, 1.1 and 1.0 of the culebra_tru block
 .. ======================================================================
 
 =========================
 Culebra-TRU release notes
 =========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
 -----------
 
-Release 1.1 hands over the same block as release 1.0 (section 2), with the
+Release 1.2 hands over the block of release 1.1 with one engineering change
+on its routed database: the det_valid change of the specification, section
+15.2. Release 1.2 is commit 7b948a4, which committed the record of the change's
+configuration from its clean ``make signoff``. It is tagged v1.2 once its
+release bars pass on the change's configuration (section 1.3). Later commits
+add these notes, run records and documents. The layout of the change
+is built by the stage flow/eco_det_valid.tcl from the final database that
+make rebuilds, unchanged, from the RTL and stage scripts of release 1.1. No
+file under rtl, model, tb, tests/bench or constraints, no layout stage before
+the change and no synthesis script of tools/ has changed since release 1.1,
+and the release's final database, netlist and GDS have the checksums of
+release 1.1.
+
+The hand-off views of release 1.2 are those of the change, written by
+``make eco_handoff`` into build/culebra_tru_eco/views (integration notes,
+section 4.6).
+
+1.2 Changes from release 1.1
+----------------------------
+
+The following table lists what changed from release 1.1 and why.
+
+==========================  ===================================================================
+change                      reason and result
+==========================  ===================================================================
+port reconvergence report   ``make port_reconvergence`` lists, for every input port, each cell
+                            before the first registers with two or more inputs in that port's
+                            fan-out, with the arrivals at SS and FF (specification, section
+                            15.1). On release 1.1 it listed 10,135 cells at 9 kinds of port.
+det_valid change            det_valid reached both inputs of AND2 _157581_ in front of
+                            port_valid, and the timing model writer timed them as switching
+                            together, so four det_valid arcs of the Liberty views missed the
+                            block (the falling hold arc by up to 12.46 ps). Input B of
+                            _157581_ now takes NOT rst instead of det_valid AND NOT rst, by the
+                            cofactor det_valid AND f(det_valid, x) = det_valid AND f(1, x). No
+                            cell was added, removed, resized or moved; two nets were routed
+                            again. Every det_valid arc now agrees with the block within
+                            0.01 ps at SS, TT and FF, and views_check passes at every corner
+                            (run record "det_valid engineering change", section 3).
+sign-off of the change      signoff/culebra_tru_eco.toml: the block's modes and limits, a
+                            frozen table that keeps ports, pins, pin order, outline, clock tree
+                            and placement against the final DEF of release 1.1, and goals of 0
+                            cells added, removed, resized and moved and 2 nets rerouted.
+view SDC of each corner     The hand-off SDC is written once for each corner, in a session with
+                            that corner's libraries only (commit cd2ca49, after release 1.1), and
+                            gives every worst slack of func at SS, TT and FF.
+make signoff                builds the release's database and the change, and signs off first
+                            the database and then the change, each with its own checks.
+survivor tests              own tests for five mutants that the sign-off testbench cannot see
+                            (section 1.5).
+landing checks              run the change, its net comparison and bad input, and the
+                            equivalence of its netlist with the RTL.
+==========================  ===================================================================
+
+1.3 Sign-off
+------------
+
+The following table lists the whole sign-off runs on which the release
+rests.
+
+==============  ==============================================================  =====================================
+run             command                                                         verdict
+==============  ==============================================================  =====================================
+eighth run      ``make signoff SIGNOFF_CORES=7 SIGNOFF_ARGS=--record`` in a     change: SIGNOFF PASS, 29 checks,
+                clean clone of 3f854a8 with an empty build folder, 133 min      record written; own checks pass.
+                                                                                Release database: run killed for
+                                                                                want of memory, not counted
+release-1.2     ``signoff run signoff/culebra_tru_eco.toml --release -j 12``    SIGNOFF PASS, 30 checks, record
+                at the release commit 7b948a4, on the build of the eighth run,  equal in 20 of 20 items
+                107 min
+==============  ==============================================================  =====================================
+
+The record of both is the run record "det_valid engineering change",
+sections 5 and 6, with the output lines in runs/excerpts. The change's run
+ended::
+
+    SIGNOFF PASS culebra_tru_eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+Its frozen check kept ports, pins, pin order, outline, clock tree and
+placement against the final DEF of release 1.1 (6 of 6 items), and its goals
+measured 0 cells added, removed, resized and moved and 2 nets rerouted. The
+release database's own sign-off run in the same make was killed when the two
+runs, side by side, ran out of memory, so make signoff now runs them one
+after the other. That database is the layout of release 1.1 byte for byte,
+signed off in the seventh whole run; it was not signed off again under the
+split configuration.
+
+The release run ended::
+
+    SIGNOFF PASS culebra_tru_eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+Its record check compared the change's figures with the row that the eighth
+run wrote and passed 20 of 20 items, and no sign-off row stands in
+signoff/pending, so the release bars found nothing open. Its output lines
+are in runs/excerpts/release-7b948a4.txt.
+
+1.4 Figures before and after the change
+---------------------------------------
+
+The following table gives the change's figures before (release 1.1) and
+after, on the routed database.
+
+=======================================  ==========================  ==========================
+figure                                   release 1.1                 release 1.2
+=======================================  ==========================  ==========================
+det_valid hold fall, view/block, SS      235.13 / 222.67 ps (fail)   185.48 / 185.48 ps
+det_valid setup rise, view/block, SS     3.20 / -1.67 ps (fail)      -1.68 / -1.68 ps
+det_valid hold fall, view/block, TT      185.95 / 176.96 ps (fail)   150.55 / 150.55 ps
+det_valid hold fall, view/block, FF      157.39 / 150.46 ps (fail)   132.79 / 132.79 ps
+views_check (Liberty, SS, TT, FF)        fails on 4 det_valid arcs   passes
+setup at SS, hold at FF (sign-off)       +15.07, +11.92 ps           +15.07, +11.92 ps
+cells, cell area                         129,903, 19,989.1 um2       the same
+cells added, removed, resized, moved     --                          0, 0, 0, 0
+nets routed again                        --                          2
+router violations, DRC                   0, pass                     0, pass
+det_valid cells listed by the report     20 (spread 76.1 / 32.6 ps)  19 (32.7 / 20.0 ps)
+=======================================  ==========================  ==========================
+
+1.5 Deeper draws
+----------------
+
+On the change's final database the sign-off DRC ran with four other seeds
+and the mutants with one (run record "det_valid engineering change", section
+6). Each DRC draw judged 203 of the die's 1,015 windows and passed: seeds 1
+to 5. The mutants passed in both draws. Seed 1 left survivors 94 and
+109, which the access runs kill. Seed 2 left survivors 19, 21, 96, 100 and
+108; the project's own runs now kill 19, 21, 100 and 108 (``make mutants_a
+mutants_b`` with their bad inputs), and 96 is proved equivalent on the
+sequencer. The behaviour that those tests check is now stated in the
+interface (section 3) and the specification (sections 5.2, 6 and 7.1).
+
+1.6 Open items and known weaknesses
+-----------------------------------
+
+The following row of signoff/pending is the project's own and stays open in
+this release.
+
+======================  ===========================================================================
+row                     item
+======================  ===========================================================================
+placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.421 ns). The
+                        routed design meets setup (+15.1 ps at sign-off).
+views_check             On the views of the release 1.1 database, which make signoff still
+                        builds and checks as the start of the change, four det_valid arcs miss
+                        as in release 1.1. The views of release 1.2 pass at every corner.
+======================  ===========================================================================
+
+The weaknesses of release 1.1 (section 2.5) stand. Others are these:
+
+* The sign-off testbench cannot see the seven mutants of section 1.5; only
+  the project's own runs see six of them, and the lane clock probe checks
+  only the idle cycles.
+* The five DRC draws were not compared window by window, so how much of the
+  die they judged together is not known.
+* The release database was not signed off under the split configuration.
+
+1.7 Rebuilding
+--------------
+
+``make signoff`` builds the release database and the change from the RTL and
+signs off both, one after the other (section 3.6 lists the other commands).
+``make eco_det_valid`` applies the change to a built final database in about
+20 seconds of its session, ``make eco_handoff`` writes its views and ``make
+eco_checks`` runs the own checks on it. On this machine the flow and the
+change took 12 minutes on 8 threads, and the change's sign-off run 120
+minutes on 7 cores beside other runs.
+
+2. Release 1.1
+==============
+
+2.1 Release
+-----------
+
+Release 1.1 hands over the same block as release 1.0 (section 3), with the
 clock trunks drawn by a scripted stage of the flow and every rule check of
 the final layout at zero. Release 1.1 is commit 9e9dad5, which added this
-part of the notes, tagged v1.1 after its release bars passed (section 1.3).
+part of the notes, tagged v1.1 after its release bars passed (section 2.3).
 Later commits add run records, corrections to the documents, a corrected bad
-input of the Vt share check and the SDC of each corner (section 1.5). Its
+input of the Vt share check and the SDC of each corner (section 2.5). Its
 layout is the one built from commit 3d37955. Since 3d37955 only documents, run
 records, the tool notes, the wording of the rows of signoff/pending, one bad
 input of the trunk stage (``make trunk_bad``) and the bad-input logic and log
@@ -29,11 +204,11 @@ file has changed since 3d37955.
 
 The sign-off command gives SIGNOFF PASS on this layout (run S6), and with
 the release bars at 9e9dad5 itself (run R2). The project's own view check
-stays open (section 1.5), so the block is released
+stays open (section 2.5), so the block is released
 with that item listed and is not fully signed off in the project's own
 terms.
 
-1.2 Changes from release 1.0
+2.2 Changes from release 1.0
 ----------------------------
 
 The following table lists what changed from release 1.0 and why.
@@ -66,7 +241,7 @@ bad inputs                  ``make trunk_bad`` shows the trunk stage stopping on
                             input now fails on its two changed arcs beside the listed misses.
 ==========================  ===================================================================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The following table lists the whole sign-off runs on which the release
@@ -99,7 +274,7 @@ the recorded value. Its last line was::
 No sign-off row stands in signoff/pending, so the release bars found nothing
 open. The landing checks of 9e9dad5 failed at one step, the bad input of the
 Vt share check, which the trunk stage's dont_touch clock gates broke; it was
-corrected after the release (section 1.5).
+corrected after the release (section 2.5).
 
 The hand-off views are not committed. ``make views_handoff`` rebuilds them
 from the routed database. Two clean builds of 3d37955 and the release run
@@ -114,7 +289,7 @@ culebra_tru.gds  e41acabd5125e4407b84f1854a5f24514b2ea1f034e6ead093e028713e257f3
 culebra_tru.lef  30b18be8e88477f04c609cffbbb997e49eee1ad3064c434df117a37ff9b3068e
 ===============  ================================================================
 
-1.4 Targets
+2.4 Targets
 -----------
 
 The following table gives the main targets of the specification and the
@@ -144,10 +319,10 @@ hand-off views               each within 2% or 3 ps of the block    det_valid ar
 ===========================  =====================================  ============================================  ======
 
 Coverage and mutants rest on the same RTL and testbench as in release 1.0
-(section 2.4). The sixth run passed both; its excerpt names the same two
+(section 3.4). The sixth run passed both; its excerpt names the same two
 surviving mutants.
 
-1.5 Open items and known weaknesses
+2.5 Open items and known weaknesses
 -----------------------------------
 
 The following rows of signoff/pending are the project's own and stay open in
@@ -170,7 +345,7 @@ placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.42
                         routed design meets setup (+15.1 ps at sign-off).
 ======================  ===========================================================================
 
-The weaknesses of release 1.0 (section 2.5) stand, with the routed cell
+The weaknesses of release 1.0 (section 3.5) stand, with the routed cell
 count now 129,903. The drawn trunk adds one: it follows the tree builder's
 buffers, the plan's spine along the street with buffers placed by script was
 not built, and the drawn trunk wire is 1.59 times the nets' half perimeter
@@ -187,19 +362,19 @@ The following changes were made after release 1.1 and are not part of it:
   The landing checks of 6900479 then passed, 25 steps with one listed miss,
   in 28 minutes (the run record "Release run of release 1.1", section 6).
 
-1.6 Rebuilding
+2.6 Rebuilding
 --------------
 
-The commands of section 2.6 rebuild every result. On this machine the flow
+The commands of section 3.6 rebuild every result. On this machine the flow
 from the RTL to the GDS and the views took about 9 minutes on 8 threads, the
 sixth ``make signoff`` 184 minutes with other runs beside it, and the
 sign-off command 83 minutes alone in the fifth run. ``make trunk_bad`` takes
 about a minute on a built clock tree database.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands over the topography reconstruction unit ``culebra_tru``, a
@@ -215,11 +390,11 @@ script of tools/, and no sign-off configuration, limits or power file has
 changed.
 
 The sign-off command gives SIGNOFF PASS on this layout, with and without the
-release bars, and with the release bars at 7ff614e itself. Three of the project's own checks stay open (section 2.5), so the
+release bars, and with the release bars at 7ff614e itself. Three of the project's own checks stay open (section 3.5), so the
 block is released with those items listed and is not fully signed off in the
 project's own terms.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The following table lists what the release contains.
@@ -257,12 +432,12 @@ culebra_tru.lef  548ed042a96c625d92a3a12037ffd282d0ade909c14a0d7504d3e4983578aa1
 The GDS writer of release 1.0 stamped the write time into the file, so its
 GDS checksum identifies only that one build and not the release: a clean
 rebuild of be9893f gave the same netlist and LEF checksums and a GDS of
-fa35a860. Release 1.1 writes the GDS without time stamps (section 1.2).
+fa35a860. Release 1.1 writes the GDS without time stamps (section 2.2).
 
 The integration notes give the chip team the pin table, clocks, power, static
 drop, scan, resets, SRAMs and the results of each view check.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The following table lists the whole sign-off runs on which the release rests.
@@ -290,7 +465,7 @@ open. The notes of the run on what its checks leave out (a DRC deck run on
 by simulation, typical-only SRAM views) are listed in
 the run record "Release runs of release 1.0".
 
-2.4 Targets
+3.4 Targets
 -----------
 
 The following table gives the main targets of the specification and the
@@ -319,7 +494,7 @@ trunk spacing                trunks double-spaced                   19 of 9,883 
 hand-off views               each within 2% or 3 ps of the block    det_valid falling hold, FF and TT             open
 ===========================  =====================================  ============================================  ======
 
-2.5 Open items and known weaknesses
+3.5 Open items and known weaknesses
 -----------------------------------
 
 The following rows of signoff/pending are the project's own and stay open in
@@ -356,7 +531,7 @@ section 4):
 * The reconstruction error at the defaults is set by integer heights, about
   0.7% of a plane's span.
 
-2.6 Rebuilding
+3.6 Rebuilding
 --------------
 
 Every result rebuilds from a clean checkout. The build folder is build/,
