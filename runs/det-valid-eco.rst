@@ -221,6 +221,48 @@ The record check passed 20 of 20 items against the row of the eighth run,
 frozen passed again (0 cells added, removed, resized or moved, 2 nets
 rerouted), and no sign-off row stands in signoff/pending.
 
+The ninth whole run, ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``,
+ran in a clean clone of commit a75d986 with an empty build folder, from 20:33
+to 00:23 (230 minutes), with nothing else on the machine. That commit's make
+signoff runs the two sign-off runs one after the other. The flow from the RTL
+to the GDS, the views, the change and its views took 12 minutes on 8 threads,
+and again gave the release database the checksums of release 1.1 (netlist
+6756fbdd, GDS e41acabd, LEF 30b18be8) and the change those of section 2 (GDS
+721bce00, netlist ac7ad60a). The output lines are in
+runs/excerpts/signoff-a75d986.txt.
+
+* The sign-off command on the release database, under the block's split
+  configuration (signoff/culebra_tru.toml with
+  signoff/culebra_tru.block.toml), took 108 minutes and passed::
+
+      SIGNOFF PASS culebra_tru: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+  Setup at SS is +15.07 ps and hold at FF +11.92 ps; its 18 figures equal
+  the rows of runs/signoff.csv, which the run rewrote unchanged.
+* The own checks of the release database passed except the Liberty view
+  check, which failed on the four listed det_valid arcs with the figures of
+  signoff/pending (SS setup_rise 3.2 against -1.67 ps, hold_fall 235.13
+  against 222.67 at SS, 185.95 against 176.96 at TT, 157.39 against 150.46
+  at FF). The SDC and abstract view checks passed on it.
+* The sign-off command on the change took 103 minutes and passed::
+
+      SIGNOFF PASS culebra_tru_eco: 29 passed; not applicable: antenna,
+      rebuilt, levels, faults, record
+
+  Frozen passed 6 of 6 items and the goals 10 of 10; its 18 figures equal
+  those of the eighth run, and runs/signoff.csv was again rewritten unchanged.
+* Every own check of the change passed: the net comparison (the 2 listed
+  nets changed, nothing else), padding, trunk layers and spacing, reserved
+  tracks, the clock check, the Vt share, the scan shift, the equivalence of
+  the change's netlist (EQUIVALENT, exit 0), the four-state reset run, the
+  Liberty view checks at SS, TT and FF, the abstract, the SDC views and the
+  view files.
+
+make ended with ``sign-off exit 0, own checks exit 2`` for the release
+database and ``change: sign-off exit 0, own checks exit 0`` for the change,
+and exited 2 because of the listed view check of the release database.
+
 6. Deeper draws
 ===============
 
@@ -306,10 +348,9 @@ and moved and 2 nets rerouted.
 
 The following items stay open after version 1 of the change:
 
-* The release database of release 1.1 was not signed off again after the
-  split of the block's configuration into signoff/culebra_tru.toml and
-  signoff/culebra_tru.block.toml. Its own view check still fails on the
-  det_valid arcs, as listed (row views_check).
+* The own view check of the release 1.1 database still fails on the
+  det_valid arcs, as listed (row views_check), so ``make signoff`` exits 2
+  though both sign-off runs pass (section 5, the ninth whole run).
 * The other 19 listed det_valid cells, and the cells listed for the APB,
   att_ready, det_last and hgt_tready inputs, are left as they are, since the
   arcs of those ports agree with the block (specification, section 15.3).

@@ -40,6 +40,7 @@ seventh-signoff    2c2a068  sign-off   +15.1            0       +12 FF   0      
 det-valid-eco      97a2aca  ECO        +6.8             0       +12 FF   0         0        19,989.1       129,903
 det-valid-eco      3f854a8  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
 det-valid-eco      7b948a4  release    +15.1            0       +12 FF   0         0        19,989.1       129,903
+ninth-signoff      a75d986  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
@@ -50,4 +51,6 @@ The records bench-mutants, survivors-apb-sequencer and
 survivors-lane-bank-box give the project's own tests of mutants that the
 sign-off testbench cannot see. The det_valid change rows are its version 1
 on the build of this machine (ECO, flow figures), its eighth whole sign-off
-run and its release run.
+run and its release run. The ninth-signoff row is the ninth whole run, in
+which the sign-off command passed on both the release database and the
+change, recorded in section 5 of the det_valid change record.
