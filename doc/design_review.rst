@@ -246,8 +246,12 @@ fixed.
   timing model writer times the two det_valid inputs of one AND2 as switching
   together (run record timing-view-arc, section 4). The top then spends hold
   margin on that input that the block does not need. At SS the det_valid
-  setup_rise arc and the view SDC's port slacks also differ from the block,
-  and neither is diagnosed.
+  setup_rise arc also differed from the block. The det_valid change of
+  release 1.2 (specification, section 15.2) takes det_valid off one input of
+  that AND2; on its views every det_valid arc agrees with the block within
+  0.01 ps at SS, TT and FF (run record "det_valid engineering change",
+  section 3). The views of the release 1.1 database, which make signoff still
+  builds and checks, keep the miss.
 * The drawn trunk follows the tree builder's buffers. The plan's spine along
   the street with buffers placed by script was not built, and the drawn wire
   is 1.59 times the nets' half perimeter (run record clock-trunk).

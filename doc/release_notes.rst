@@ -59,8 +59,9 @@ sign-off of the change      signoff/culebra_tru_eco.toml: the block's modes and 
 view SDC of each corner     The hand-off SDC is written once for each corner, in a session with
                             that corner's libraries only (commit cd2ca49, after release 1.1), and
                             gives every worst slack of func at SS, TT and FF.
-make signoff                builds the release's database and the change, and signs off first
-                            the database and then the change, each with its own checks.
+make signoff                builds the release's database and the change, and runs the sign-off
+                            command and the own checks first on the database and then on the
+                            change, one after the other.
 survivor tests              own tests for five mutants that the sign-off testbench cannot see
                             (section 1.5).
 landing checks              run the change, its net comparison and bad input, and the
@@ -83,9 +84,14 @@ eighth run      ``make signoff SIGNOFF_CORES=7 SIGNOFF_ARGS=--record`` in a     
 release-1.2     ``signoff run signoff/culebra_tru_eco.toml --release -j 12``    SIGNOFF PASS, 30 checks, record
                 at the release commit 7b948a4, on the build of the eighth run,  equal in 20 of 20 items
                 107 min
+ninth run       ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` in a    release database: SIGNOFF PASS,
+                clean clone of a75d986 with an empty build folder, the two      28 checks; own checks pass but the
+                sign-off runs one after the other, 230 min                      listed view check. Change:
+                                                                                SIGNOFF PASS, 29 checks; own
+                                                                                checks pass. make exits 2
 ==============  ==============================================================  =====================================
 
-The record of both is the run record "det_valid engineering change",
+The record of all three is the run record "det_valid engineering change",
 sections 5 and 6, with the output lines in runs/excerpts. The change's run
 ended::
 
@@ -97,9 +103,23 @@ placement against the final DEF of release 1.1 (6 of 6 items), and its goals
 measured 0 cells added, removed, resized and moved and 2 nets rerouted. The
 release database's own sign-off run in the same make was killed when the two
 runs, side by side, ran out of memory, so make signoff now runs them one
-after the other. That database is the layout of release 1.1 byte for byte,
-signed off in the seventh whole run; it was not signed off again under the
-split configuration.
+after the other. The ninth whole run, after the release commit, did so from
+an empty build folder. It rebuilt the release database byte for byte (the
+layout of release 1.1) and the change on it, and the sign-off command passed
+on both. On the release database, under the split block configuration::
+
+    SIGNOFF PASS culebra_tru: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+On the change, with frozen 6 of 6 and goals 10 of 10 again::
+
+    SIGNOFF PASS culebra_tru_eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+Every own check of the change passed. The release database's own checks
+passed except the listed view check (section 1.6), so make signoff exited 2.
+Both runs rewrote runs/signoff.csv unchanged. Its output lines are in
+runs/excerpts/signoff-a75d986.txt.
 
 The release run ended::
 
@@ -159,7 +179,8 @@ placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.42
                         routed design meets setup (+15.1 ps at sign-off).
 views_check             On the views of the release 1.1 database, which make signoff still
                         builds and checks as the start of the change, four det_valid arcs miss
-                        as in release 1.1. The views of release 1.2 pass at every corner.
+                        as in release 1.1, so make signoff exits 2. The views of release 1.2
+                        pass at every corner.
 ======================  ===========================================================================
 
 The weaknesses of release 1.1 (section 2.5) stand. Others are these:
@@ -169,7 +190,6 @@ The weaknesses of release 1.1 (section 2.5) stand. Others are these:
   only the idle cycles.
 * The five DRC draws were not compared window by window, so how much of the
   die they judged together is not known.
-* The release database was not signed off under the split configuration.
 
 1.7 Rebuilding
 --------------
@@ -179,8 +199,10 @@ signs off both, one after the other (section 3.6 lists the other commands).
 ``make eco_det_valid`` applies the change to a built final database in about
 20 seconds of its session, ``make eco_handoff`` writes its views and ``make
 eco_checks`` runs the own checks on it. On this machine the flow and the
-change took 12 minutes on 8 threads, and the change's sign-off run 120
-minutes on 7 cores beside other runs.
+change took 12 minutes on 8 threads. In the ninth whole run, one after the
+other on 12 cores, the sign-off run took 108 minutes on the release database
+and 103 on the change, and the whole make 230 minutes. Each sign-off run
+holds up to 19 GB.
 
 2. Release 1.1
 ==============
