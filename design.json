@@ -69,7 +69,7 @@
       "+test=boxes +case=boxes",
       "+test=random +case=random +seed=7",
       "+test=apb +case=config",
-      "+test=reset_clk +case=config +seed=3",
+      "+test=reset_clk +case=config +case2=workload +seed=3",
       "+test=reset_apb +case=config +case2=workload +seed=4",
       "+test=reset_min +case=config +case2=workload +seed=5",
       "+test=reset_min +case=config +case2=workload +seed=6"

@@ -59,6 +59,7 @@ module tru_apb_regs
 
   tru_config_t shadow;
   logic        setup_phase;
+  logic        wait_phase;
   logic        write_access;
   logic        mapped;
   logic [31:0] read_value;
@@ -72,9 +73,12 @@ module tru_apb_regs
   logic        captured_pit;
   logic [23:0] captured_solve_time;
 
+  // No access completes while the pclk registers are held in reset: the
+  // access phase waits until the presetn synchronizer releases them.
+  assign apb_pready   = !prst;
   assign setup_phase  = apb_psel && !apb_penable;
-  assign write_access = apb_psel && apb_penable && apb_pwrite && mapped;
-  assign apb_pready   = 1'b1;
+  assign wait_phase   = apb_psel && apb_penable && prst;
+  assign write_access = apb_psel && apb_penable && apb_pready && apb_pwrite && mapped;
 
   // ====================================================================
   // Decode and read data
@@ -132,15 +136,15 @@ module tru_apb_regs
     endcase
   end
 
-  // Read data and error are registered in the setup phase, so both are
-  // flop outputs for the whole access phase. The setup phase loads them
-  // in reset too, because the first access phase after presetn can follow
-  // the last edge at which the synchronizer still holds the reset.
+  // Read data and error are registered at the end of the setup phase, so
+  // both are flop outputs for the whole access phase. An access phase that
+  // waits for the reset to end loads them again at each edge, so the last
+  // load, at the edge that releases the registers, reads their values.
   always_ff @(posedge pclk) begin
-    if (setup_phase) begin
+    if (setup_phase || wait_phase) begin
       apb_prdata  <= apb_pwrite ? 32'd0 : read_value;
       apb_pslverr <= !mapped;
-    end else if (prst || !apb_psel) begin
+    end else if (!apb_psel) begin
       apb_prdata  <= 32'd0;
       apb_pslverr <= 1'b0;
     end
@@ -205,6 +209,7 @@ module tru_apb_regs
   // COMMIT and configuration toggle
   // ====================================================================
 
+  tru_config_t commit_set;
   logic       commit_access;
   logic       commit_pending;
   logic       copy_now;
@@ -223,12 +228,22 @@ module tru_apb_regs
     clk_reset_done_q <= clk_reset_done;
   end
 
+  // The shadow set as it stands at each COMMIT access. A COMMIT that must
+  // wait for the spacing is copied from here, so shadow writes after it
+  // act only at the next COMMIT. Read only while commit_pending is set,
+  // which the same access sets, so it needs no reset.
+  always_ff @(posedge pclk) begin
+    if (commit_access) begin
+      commit_set <= shadow;
+    end
+  end
+
   // Held set
   always_ff @(posedge pclk) begin
     if (prst) begin
       held_config <= CONFIG_RESET;
     end else if (copy_now) begin
-      held_config <= shadow;
+      held_config <= commit_access ? shadow : commit_set;
     end
   end
 

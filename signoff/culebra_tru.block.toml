@@ -48,11 +48,6 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 
 # ---------------------------------------------------------------- structure
 [[allow]]
-what   = "constant_output"
-names  = ["apb_pready"]
-reason = "the APB completer has no wait state, so PREADY is tied high"
-
-[[allow]]
 what   = "latch"
 names  = ["scan_lockup_13"]
 reason = "lockup latch where scan chain 13 passes from clk to pclk flops; transparent while clk is low"

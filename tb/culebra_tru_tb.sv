@@ -18,6 +18,7 @@ module culebra_tru_tb;
   localparam int  MESSAGE_LIMIT  = 12;
   localparam int  CONFIG_COUNT   = 9;
   localparam real PCLK_PERIOD_NS = 10.0;
+  localparam int  APB_WAIT_LIMIT = 32;
 
   // A solve adds a few cycles of start and end to its V-cycles. The margin
   // is kept small so that a pass which waits for a drain it could skip is
@@ -171,6 +172,7 @@ module culebra_tru_tb;
   int     live_config       = -1;
   real    commit_time       = 0.0;
   real    apb_done_time     = 0.0;
+  int     apb_wait_states   = 0;
   real    stream_free_time  = -1.0;
   real    clk_release_time  = 0.0;
   real    apb_release_time  = 0.0;
@@ -408,9 +410,16 @@ module culebra_tru_tb;
   // Inputs change on falling edges only, because the simulator may let a
   // design flop see a nonblocking drive made on the same rising edge. With
   // immediate set, the setup phase starts now instead, so that an access
-  // can meet the first cycle after a reset.
+  // can meet the first cycle after a reset, or follow the last one with no
+  // idle cycle.
+  //
+  // apb_pready is taken on both sides of the rising edge: high at the
+  // falling edge before it, so a synchronizer release at the edge is not
+  // read early, and high at the edge, so a presetn fall in between is seen.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input bit immediate, output logic [31:0] read_data, output logic error);
+    bit ready_before;
+
     while (apb_busy)
       @(posedge pclk);
     apb_busy = 1'b1;
@@ -424,10 +433,23 @@ module culebra_tru_tb;
     @(posedge pclk);
     @(negedge pclk);
     apb_penable = 1'b1;
-    @(posedge pclk);
+
+    // Access phase, with wait states
+    apb_wait_states = 0;
+    forever begin
+      ready_before = apb_pready === 1'b1;
+      @(posedge pclk);
+      if (ready_before && apb_pready === 1'b1)
+        break;
+      if (apb_wait_states == APB_WAIT_LIMIT) begin
+        report($sformatf("apb_pready low for %0d pclk edges in the access phase at 0x%03h",
+                         APB_WAIT_LIMIT + 1, address));
+        break;
+      end
+      apb_wait_states++;
+      @(negedge pclk);
+    end
     apb_done_time = $realtime;
-    if (apb_pready !== 1'b1)
-      report($sformatf("apb_pready is %b in the access phase at 0x%03h", apb_pready, address));
     read_data = apb_prdata;
     error     = apb_pslverr;
     @(negedge pclk);
@@ -449,6 +471,16 @@ module culebra_tru_tb;
     apb_access(1'b0, address, 32'h0, 1'b0, data, error);
     if (error !== 1'b0)
       report($sformatf("APB read of 0x%03h gave pslverr %b", address, error));
+  endtask
+
+  // Setup phase at once, so that it follows the access just made with no
+  // idle cycle
+  task automatic apb_write_next(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+    apb_access(1'b1, address, data, 1'b1, read_data, error);
+    if (error !== 1'b0)
+      report($sformatf("APB write to 0x%03h gave pslverr %b", address, error));
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -474,10 +506,12 @@ module culebra_tru_tb;
   endtask
 
   // A tile takes a COMMIT when its first beat is accepted later than
-  // 4 pclk periods plus 8 clk periods after the access.
+  // 8 pclk periods plus 8 clk periods after the access. The bound covers
+  // a COMMIT that the block holds back for the 4 pclk periods after a
+  // toggle.
   task automatic wait_commit_settle();
     real settle_time;
-    settle_time = commit_time + 4.0*PCLK_PERIOD_NS + 8.0*clk_period_ns;
+    settle_time = commit_time + 8.0*PCLK_PERIOD_NS + 8.0*clk_period_ns;
     while ($realtime <= settle_time)
       @(posedge clk);
   endtask
@@ -750,6 +784,46 @@ module culebra_tru_tb;
     if (checking && (det_ready !== 1'b0 || hgt_tvalid !== 1'b0 || att_valid !== 1'b0))
       report($sformatf("1 ps after rst_n fell: det_ready %b, hgt_tvalid %b, att_valid %b",
                        det_ready, hgt_tvalid, att_valid));
+  end
+
+  // ====================================================================
+  // apb_pready through presetn
+  // ====================================================================
+
+  // No access may complete while presetn is low, nor before the second
+  // pclk edge after it rises, where its synchronizer releases the
+  // registers. Checks start with the first presetn pulse, and each pulse
+  // reports once, so that later messages are not suppressed.
+  bit apb_reset_seen     = 1'b0;
+  bit apb_reset_reported = 1'b0;
+  bit apb_reset_high     = 1'b1;
+  int apb_reset_edges    = 0;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1)
+      apb_reset_edges = 0;
+    else if (apb_reset_edges < 2)
+      apb_reset_edges++;
+  end
+
+  always @(negedge pclk) begin
+    if (presetn !== 1'b1) begin
+      if (apb_reset_high)
+        apb_reset_reported = 1'b0;
+      apb_reset_seen = 1'b1;
+      if (checking && !apb_reset_reported && apb_pready !== 1'b0) begin
+        report($sformatf("apb_pready is %b while presetn is low", apb_pready));
+        apb_reset_reported = 1'b1;
+      end
+    end else if (checking && apb_reset_seen) begin
+      if (apb_reset_edges < 2 && !apb_reset_reported && apb_pready !== 1'b0) begin
+        report($sformatf("apb_pready is %b %0d pclk edges after presetn rose", apb_pready, apb_reset_edges));
+        apb_reset_reported = 1'b1;
+      end
+      if (apb_reset_edges >= 2 && apb_pready !== 1'b1)
+        report($sformatf("apb_pready is %b with the pclk domain out of reset", apb_pready));
+    end
+    apb_reset_high = presetn === 1'b1;
   end
 
   // ====================================================================
@@ -1281,6 +1355,250 @@ module culebra_tru_tb;
   endtask
 
   // ====================================================================
+  // Run: COMMIT held back after a reset
+  // ====================================================================
+
+  // Rising pclk edges after time start, up to and including time stop.
+  // The first rising edge comes half a period after the phase.
+  function automatic int pclk_edges(real start, real stop);
+    real first;
+    first = pclk_phase_ns + PCLK_PERIOD_NS / 2.0;
+    return int'($floor((stop - first) / PCLK_PERIOD_NS + 0.0001))
+         - int'($floor((start - first) / PCLK_PERIOD_NS + 0.0001));
+  endfunction
+
+  // Wait so that a reset of this length ends at the fraction of the pclk
+  // period after a rising edge
+  task automatic place_release(input real length_ns, input real fraction);
+    real start;
+    @(posedge pclk);
+    start = fraction * PCLK_PERIOD_NS - length_ns;
+    while (start < 0.0)
+      start += PCLK_PERIOD_NS;
+    #(start);
+  endtask
+
+  // A box that the set does not hold, away from its own
+  function automatic logic [31:0] box_elsewhere(int set);
+    logic [31:0] box;
+    box = config_value(set, 6);
+    return (box[6:0] < 7'd64) ? 32'h7870_6860 : 32'h1C14_0C08;
+  endfunction
+
+  task automatic commit_next(input int set, input real release_time, input int setup_edge);
+    int access_edge;
+    apb_write_next(ADDR_COMMIT, 32'h1);
+    commit_time = apb_done_time;
+    live_config = set;
+    access_edge = pclk_edges(release_time, commit_time);
+    $display("COMMIT setup phase ends on edge %0d, access completes on edge %0d", setup_edge, access_edge);
+    if (access_edge != setup_edge + 1 + apb_wait_states)
+      report($sformatf("COMMIT completed on pclk edge %0d after the release with %0d wait states, planned setup on edge %0d",
+                       access_edge, apb_wait_states, setup_edge));
+  endtask
+
+  task automatic box_next(input logic [31:0] box, input real release_time);
+    apb_write_next(ADDR_CONFIG + 12'(4*6), box);
+    $display("BOX write 0x%08h completes on edge %0d", box, pclk_edges(release_time, apb_done_time));
+  endtask
+
+  // Reach the falling edge before the setup phase that ends on this pclk
+  // edge after the release. The first edge is reached from the release
+  // itself, which lies between two edges.
+  task automatic wait_setup_edge(input int setup_edge);
+    if (setup_edge > 1) begin
+      repeat (setup_edge - 1)
+        @(posedge pclk);
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic checked_stream(input int tile);
+    int base;
+    base = records_since_reset;
+    start_stream(tile, 1, 3, 1'b0);
+    wait_records(base + 1);
+    wait_streams_done();
+  endtask
+
+  // rst_n or presetn at minimum length, then a COMMIT whose setup phase
+  // ends on one pclk edge after the release and a BOX write on the next
+  // access. The tile after it must run on the committed set whole.
+  task automatic commit_after_reset(input int set, input int tile, input bit apb_reset, input int setup_edge);
+    real release_time;
+
+    // presetn clears these shadow writes, so the COMMIT gives the
+    // reset-value set
+    write_shadows(set);
+    if (apb_reset) begin
+      place_release(4.0*PCLK_PERIOD_NS, 0.2 + 0.6 * random_fraction());
+      $display("presetn of 4 pclk periods, COMMIT setup on edge %0d, cycle %0d", setup_edge, cycle);
+      apb_reset_pulse(4.0*PCLK_PERIOD_NS);
+      release_time = apb_release_time;
+      set = -1;
+    end else begin
+      place_release(16.0*clk_period_ns, 0.2 + 0.6 * random_fraction());
+      $display("rst_n of 16 clk periods, COMMIT setup on edge %0d, cycle %0d", setup_edge, cycle);
+      clk_reset_pulse(16.0*clk_period_ns);
+      release_time = clk_release_time;
+      stream_abort = 1'b0;
+    end
+
+    wait_setup_edge(setup_edge);
+    commit_next(set, release_time, setup_edge);
+    box_next(box_elsewhere(set), release_time);
+    wait_commit_settle();
+    checked_stream(tile);
+  endtask
+
+  task automatic run_commit_reset(input bit apb_reset);
+    int tile_a;
+    int tile_b;
+    int reset_tile;
+    int first_edge;
+    int last_edge;
+
+    tile_a     = tile_other_than(-1, -1);
+    tile_b     = (tile_a < 0) ? -1 : tile_other_than(-1, tile_config[tile_a]);
+    reset_tile = tile_with_config(-1);
+    if (tile_a < 0 || tile_b < 0 || reset_tile < 0)
+      fail_now("the case needs two sets off the reset values and a tile on them");
+    first_edge = 1;
+    last_edge  = 5;
+    void'($value$plusargs("first_edge=%d", first_edge));
+    void'($value$plusargs("last_edge=%d", last_edge));
+
+    // Set A in use, then each point commits the other set
+    load_config(tile_config[tile_a]);
+    checked_stream(tile_a);
+    for (int setup_edge = first_edge; setup_edge <= last_edge; setup_edge++) begin
+      if (apb_reset) begin
+        load_config(tile_config[tile_a]);
+        commit_after_reset(tile_config[tile_b], reset_tile, 1'b1, setup_edge);
+      end else if (config_same(live_config, tile_config[tile_a])) begin
+        commit_after_reset(tile_config[tile_b], tile_b, 1'b0, setup_edge);
+      end else begin
+        commit_after_reset(tile_config[tile_a], tile_a, 1'b0, setup_edge);
+      end
+    end
+  endtask
+
+  // Two COMMITs at the least spacing after rst_n, with BOX written between
+  // them and after the second. The tile must run on the second COMMIT's
+  // set whole.
+  task automatic run_commit_cascade();
+    int          tile_a;
+    int          tile_b;
+    int          set;
+    int          first_edge;
+    int          last_edge;
+    real         release_time;
+    real         first_commit;
+    real         spacing;
+    logic [31:0] box;
+
+    tile_a = tile_other_than(-1, -1);
+    tile_b = (tile_a < 0) ? -1 : tile_other_than(-1, tile_config[tile_a]);
+    if (tile_a < 0 || tile_b < 0)
+      fail_now("the case needs two sets off the reset values");
+    first_edge = 3;
+    last_edge  = 5;
+    void'($value$plusargs("first_edge=%d", first_edge));
+    void'($value$plusargs("last_edge=%d", last_edge));
+
+    load_config(tile_config[tile_a]);
+    checked_stream(tile_a);
+    for (int setup_edge = first_edge; setup_edge <= last_edge; setup_edge++) begin
+      set = config_same(live_config, tile_config[tile_a]) ? tile_config[tile_b] : tile_config[tile_a];
+      box = box_elsewhere(set);
+      write_shadows(set);
+      apb_write(ADDR_CONFIG + 12'(4*6), box);
+
+      place_release(16.0*clk_period_ns, 0.2 + 0.6 * random_fraction());
+      $display("rst_n of 16 clk periods, COMMIT pair from edge %0d, cycle %0d", setup_edge, cycle);
+      clk_reset_pulse(16.0*clk_period_ns);
+      release_time = clk_release_time;
+      stream_abort = 1'b0;
+
+      wait_setup_edge(setup_edge);
+      commit_next(set, release_time, setup_edge);
+      first_commit = commit_time;
+      box_next(config_value(set, 6), release_time);
+      commit_next(set, release_time, setup_edge + 4);
+      spacing = commit_time - first_commit;
+      if (spacing < 4.0*PCLK_PERIOD_NS - 0.001 || spacing > 4.0*PCLK_PERIOD_NS + 0.001)
+        report($sformatf("the two COMMIT accesses are %0.3f ns apart, planned 4 pclk periods", spacing));
+      box_next(box, release_time);
+      wait_commit_settle();
+      checked_stream((set == tile_config[tile_a]) ? tile_a : tile_b);
+    end
+  endtask
+
+  // ====================================================================
+  // Run: APB access while presetn holds the pclk domain
+  // ====================================================================
+
+  // presetn at minimum length, or up to 3 ns longer, with an access whose
+  // setup phase starts within one clk period after the release, or at the
+  // first falling pclk edge inside the reset. Either access must wait and
+  // complete on the third pclk edge after the release, the first at which
+  // the registers are out of reset.
+  task automatic run_reset_apb_access();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic        error;
+    bit          write;
+    bit          during_reset;
+    string       kind;
+    string       place;
+    real         length_ns;
+    int          done_edge;
+
+    for (int v = 0; v < 6; v++) begin
+      write        = v < 2;
+      during_reset = v % 2 == 1;
+      address      = (v < 4) ? ADDR_CONFIG + 12'h4 : ADDR_ID;
+      value        = (v == 0) ? 32'h8FCA_2875 : random_word();
+      apb_write(ADDR_CONFIG + 12'h4, random_word());
+
+      length_ns = 4.0*PCLK_PERIOD_NS + ((v < 2) ? 0.0 : 3.0 * random_fraction());
+      @(posedge pclk);
+      #(PCLK_PERIOD_NS * (0.1 + 0.3 * random_fraction()));
+      kind  = write ? "write" : "read";
+      place = during_reset ? "inside the reset" : "in the release cycle";
+      $display("presetn of %0.3f ns, %s of 0x%03h %s, cycle %0d", length_ns, kind, address, place, cycle);
+      if (during_reset) begin
+        fork
+          apb_reset_pulse(length_ns);
+          begin
+            #0.1;
+            apb_access(write, address, value, 1'b0, data, error);
+          end
+        join
+      end else begin
+        apb_reset_pulse(length_ns);
+        #(clk_period_ns * random_fraction());
+        apb_access(write, address, value, 1'b1, data, error);
+      end
+
+      done_edge = pclk_edges(apb_release_time, apb_done_time);
+      $display("access completes on edge %0d after the release, %0d wait states", done_edge, apb_wait_states);
+      if (done_edge != 3)
+        report($sformatf("%s of 0x%03h %s completed on pclk edge %0d after presetn rose, expected edge 3",
+                         kind, address, place, done_edge));
+      if (error !== 1'b0)
+        report($sformatf("access to 0x%03h after presetn gave pslverr %b", address, error));
+      if (write)
+        apb_expect(address, value, "write made while the pclk domain was in reset");
+      else if (data !== ((address == ADDR_ID) ? ID_VALUE : config_reset(1)))
+        report($sformatf("read of 0x%03h made while the pclk domain was in reset gave 0x%08h, expected 0x%08h",
+                         address, data, (address == ADDR_ID) ? ID_VALUE : config_reset(1)));
+      wait_reset_settle();
+    end
+  endtask
+
+  // ====================================================================
   // Macro accesses against the schedule
   // ====================================================================
 
@@ -1591,18 +1909,31 @@ module culebra_tru_tb;
     lanes = int'(build[3:0]);
 
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "config":       run_play(0);
-      "edges":        run_play(0);
-      "last":         run_play(0);
-      "boxes":        run_play(0);
-      "random":       run_play(1);
-      "apb":          run_apb();
-      "reset_clk":    run_reset_clk();
-      "reset_apb":    run_reset_apb();
-      "reset_min":    run_reset_min();
-      default:        fail_now($sformatf("unknown test %s", test_name));
+      "workload":         run_workload();
+      "backpressure":     run_backpressure();
+      "config":           run_play(0);
+      "edges":            run_play(0);
+      "last":             run_play(0);
+      "boxes":            run_play(0);
+      "random":           run_play(1);
+      "apb":              run_apb();
+      // Each reset run goes on to a COMMIT placed just after its own reset
+      "reset_clk": begin
+        run_reset_clk();
+        run_commit_reset(1'b0);
+        run_commit_cascade();
+      end
+      "reset_apb": begin
+        run_reset_apb();
+        run_commit_reset(1'b1);
+        run_reset_apb_access();
+      end
+      "reset_min":        run_reset_min();
+      "commit_reset_clk": run_commit_reset(1'b0);
+      "commit_reset_apb": run_commit_reset(1'b1);
+      "commit_cascade":   run_commit_cascade();
+      "reset_apb_access": run_reset_apb_access();
+      default:            fail_now($sformatf("unknown test %s", test_name));
     endcase
 
     // Nothing more may come out

@@ -16,8 +16,9 @@ module tb_apb;
   // Clock, reset and registers
   // ====================================================================
 
-  logic pclk = 1'b0;
-  logic prst = 1'b1;
+  logic pclk           = 1'b0;
+  logic prst           = 1'b1;
+  logic clk_reset_done = 1'b1;
 
   always #(PCLK_HALF) pclk = !pclk;
 
@@ -36,7 +37,7 @@ module tb_apb;
   tru_apb_regs #(.LANES(4)) u_apb_regs (
     .pclk              (pclk),
     .prst              (prst),
-    .clk_reset_done    (1'b1),
+    .clk_reset_done    (clk_reset_done),
     .apb_paddr         (apb_paddr),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -87,6 +88,34 @@ module tb_apb;
     return -1;
   endfunction
 
+  // The held set that a COMMIT of the model's shadow registers gives
+  function automatic tru_config_t model_config();
+    tru_config_t set;
+    set.gain_a         = model[2][15:0];
+    set.gain_b         = model[2][31:16];
+    set.gain_c         = model[3][15:0];
+    set.gain_d         = model[3][31:16];
+    set.offset_a       = model[4][13:0];
+    set.offset_b       = model[4][29:16];
+    set.offset_c       = model[5][13:0];
+    set.offset_d       = model[5][29:16];
+    set.m00            = model[6][15:0];
+    set.m01            = model[6][31:16];
+    set.m10            = model[7][15:0];
+    set.m11            = model[7][31:16];
+    set.box_x0         = model[8][6:0];
+    set.box_y0         = model[8][14:8];
+    set.box_x1         = model[8][22:16];
+    set.box_y1         = model[8][30:24];
+    set.vcycles        = model[9][3:0];
+    set.pre_sweeps     = model[9][6:4];
+    set.post_sweeps    = model[9][10:8];
+    set.bottom_sweeps  = model[9][21:16];
+    set.ring_width     = model[10][3:0];
+    set.area_threshold = model[10][31:16];
+    return set;
+  endfunction
+
   function automatic logic [11:0] random_address();
     if ($urandom_range(0, 4) == 0)
       return 12'($urandom);
@@ -104,12 +133,13 @@ module tb_apb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 10)
+    if (errors <= 20)
       $display("ERROR %0t: %s", $time, message);
   endtask
 
   // Each cycle is judged at the falling edge, from the inputs and outputs
-  // of that cycle and the kind of the cycle before it.
+  // of that cycle and the kind of the cycle before it. prst changes just
+  // after rising edges, as the synchronizer output does.
   logic        was_access = 1'b0;
   logic        was_idle = 1'b0;
   logic        was_reset = 1'b1;
@@ -117,20 +147,39 @@ module tb_apb;
   logic [31:0] access_prdata;
   logic        access_pslverr;
 
+  // The held set may only change to the shadow set of the last COMMIT
+  // access, however long the spacing holds that COMMIT back.
+  tru_config_t committed = CONFIG_RESET;
+  tru_config_t last_held = CONFIG_RESET;
+  int          commit_age = 0;
+  int          checked_commit = 0;
+  bit          pready_reported = 1'b0;
+
   always @(negedge pclk) begin
     int index;
 
-    // Access phase
-    if (!prst && apb_psel && apb_penable) begin
+    // apb_pready follows prst, with one message for each reset so that
+    // later faults are shown
+    if (!was_reset)
+      pready_reported = 1'b0;
+    if (apb_pready !== !prst && !pready_reported) begin
+      fail($sformatf("apb_pready is %b with prst %b", apb_pready, prst));
+      pready_reported = prst;
+    end
+
+    // Access phase that completes at the next rising edge
+    if (apb_pready && apb_psel && apb_penable) begin
       index = index_of(apb_paddr);
       checked_access++;
-      if (apb_pready !== 1'b1)
-        fail("apb_pready low in an access phase");
       if (apb_pslverr !== (index < 0))
         fail($sformatf("apb_pslverr %b in the access to 0x%03h", apb_pslverr, apb_paddr));
       if (!apb_pwrite && apb_prdata !== ((index < 0) ? 32'd0 : model[index]))
         fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", apb_paddr, apb_prdata,
                        (index < 0) ? 32'd0 : model[index]));
+      if (apb_pwrite && apb_paddr == 12'h040 && apb_pwdata[0]) begin
+        committed  = model_config();
+        commit_age = 0;
+      end
       if (apb_pwrite && index >= 0)
         model[index] = (model[index] & ~WRITABLE[index]) | (apb_pwdata & WRITABLE[index]);
     end
@@ -151,7 +200,27 @@ module tb_apb;
                        apb_prdata, apb_pslverr));
     end
 
-    was_access     = !prst && apb_psel && apb_penable;
+    // Held set against the last COMMIT
+    if (prst) begin
+      foreach (model[i])
+        model[i] = RESET_VALUE[i];
+      committed  = CONFIG_RESET;
+      commit_age = 0;
+    end else begin
+      if (held_config !== last_held && held_config !== committed)
+        fail($sformatf("held set changed to one that no COMMIT gave (box 0x%02h 0x%02h 0x%02h 0x%02h, committed 0x%02h 0x%02h 0x%02h 0x%02h)",
+                       held_config.box_x0, held_config.box_y0, held_config.box_x1, held_config.box_y1,
+                       committed.box_x0, committed.box_y0, committed.box_x1, committed.box_y1));
+      if (commit_age == 8) begin
+        checked_commit++;
+        if (held_config !== committed)
+          fail("held set is not the shadow set of the last COMMIT 8 pclk periods after it");
+      end
+      commit_age++;
+    end
+    last_held = held_config;
+
+    was_access     = apb_pready && apb_psel && apb_penable;
     was_idle       = !apb_psel;
     was_reset      = prst;
     access_address = apb_paddr;
@@ -163,7 +232,10 @@ module tb_apb;
   // APB master
   // ====================================================================
 
+  // apb_pready is taken at the falling edges of the access phase, where
+  // prst is steady
   task automatic setup_phase(input logic write, input logic [11:0] address, input logic [31:0] data);
+    int waits;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -172,6 +244,14 @@ module tb_apb;
     @(posedge pclk);
     #1;
     apb_penable = 1'b1;
+    waits = 0;
+    @(negedge pclk);
+    while (apb_pready !== 1'b1 && waits < 32) begin
+      waits++;
+      @(negedge pclk);
+    end
+    if (waits == 32)
+      fail($sformatf("access to 0x%03h still waits after %0d pclk periods", address, waits));
     @(posedge pclk);
     #1;
   endtask
@@ -184,6 +264,24 @@ module tb_apb;
     apb_pwdata  = $urandom;
     repeat (cycles) @(posedge pclk);
     #1;
+  endtask
+
+  // Hold prst or clk_reset_done for four cycles. Either releases on the
+  // fourth rising edge, which stands for edge 2 after the reset input rises.
+  task automatic reset_pulse(input bit clk_reset);
+    if (clk_reset)
+      clk_reset_done = 1'b0;
+    else
+      prst = 1'b1;
+    repeat (4) @(posedge pclk);
+    #1;
+    clk_reset_done = 1'b1;
+    prst           = 1'b0;
+  endtask
+
+  task automatic write_shadows();
+    for (int i = 2; i <= 10; i++)
+      setup_phase(1'b1, ADDRESS[i], $urandom);
   endtask
 
   // ====================================================================
@@ -221,10 +319,68 @@ module tb_apb;
     end
     idle(3);
 
-    if (checked_after < TRANSFERS || checked_idle == 0)
-      fail($sformatf("too few cycles checked: %0d after an access, %0d after idle", checked_after, checked_idle));
-    $display("checked %0d access phases, %0d cycles after one, %0d cycles after idle",
-             checked_access, checked_after, checked_idle);
+    // COMMIT with its setup phase ending on edge 1 to 5 after the reset
+    // port rises, then a BOX write on the next access
+    for (int clk_reset = 0; clk_reset < 2; clk_reset++) begin
+      for (int setup_edge = 1; setup_edge <= 5; setup_edge++) begin
+        write_shadows();
+        idle(2);
+        @(posedge pclk);
+        #1;
+        fork
+          reset_pulse(1'(clk_reset));
+          begin
+            idle(setup_edge + 1);
+            setup_phase(1'b1, 12'h040, 32'd1);
+            setup_phase(1'b1, 12'h028, $urandom);
+          end
+        join
+        idle(12);
+      end
+    end
+
+    // Two COMMITs 4 pclk periods apart, with BOX writes after each
+    for (int setup_edge = 3; setup_edge <= 5; setup_edge++) begin
+      write_shadows();
+      idle(2);
+      @(posedge pclk);
+      #1;
+      fork
+        reset_pulse(1'b0);
+        begin
+          idle(setup_edge + 1);
+          setup_phase(1'b1, 12'h040, 32'd1);
+          setup_phase(1'b1, 12'h028, $urandom);
+          setup_phase(1'b1, 12'h040, 32'd1);
+          setup_phase(1'b1, 12'h028, $urandom);
+        end
+      join
+      idle(12);
+    end
+
+    // Accesses that start inside prst or at its release
+    for (int start = 0; start < 6; start++) begin
+      for (int write = 0; write < 2; write++) begin
+        @(posedge pclk);
+        #1;
+        fork
+          reset_pulse(1'b0);
+          begin
+            repeat (start) @(posedge pclk);
+            #1;
+            setup_phase(1'(write), 12'h014, $urandom);
+          end
+        join
+        setup_phase(1'b0, 12'h014, 32'd0);
+        idle(4);
+      end
+    end
+
+    if (checked_after < TRANSFERS || checked_idle == 0 || checked_commit < 13)
+      fail($sformatf("too few cycles checked: %0d after an access, %0d after idle, %0d COMMITs",
+                     checked_after, checked_idle, checked_commit));
+    $display("checked %0d access phases, %0d cycles after one, %0d cycles after idle, %0d COMMITs",
+             checked_access, checked_after, checked_idle, checked_commit);
     if (errors == 0) begin
       $display("PASS tb_apb seed %0d", seed);
     end else begin

@@ -3,4 +3,4 @@
 # tru_apb_regs.sv with the read data clear taken in every cycle
 # ======================================================================
 
-s/^\(    end else if (prst || \)!apb_psel) begin$/\11'b1) begin/
+s/^\(    end else if (\)!apb_psel) begin$/\11'b1) begin/
