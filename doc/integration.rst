@@ -89,8 +89,9 @@ SRAM macros                a layout of each fakeram master and its timing       
 
 Calibration, box and solver settings are written into shadow registers and
 take effect together on a write to COMMIT. A COMMIT applies to every tile
-whose first beat is accepted later than 4 pclk periods plus 8 clk periods after
-the access, and software must leave at least 4 pclk periods between two
+whose first beat is accepted later than 8 pclk periods plus 8 clk periods after
+the access, also when the block holds it back (specification, section 8.5).
+Software must leave at least 4 pclk periods between the access phases of two
 COMMIT writes. The register map is in the interface specification, section 3.
 
 4. Hand-off views
@@ -641,9 +642,10 @@ and sends that set to the clk domain, and tiles already started keep the
 configuration that they captured (specification, section 9.1). No port
 accepts a transfer while the logic behind it is in reset. After the later
 release, det_ready rises once the clk domain has loaded the configuration,
-within 8 pclk plus 16 clk periods. An APB access within 2 pclk edges after
-presetn rises is lost, and a read returns the reset value (interface
-specification, section 2.5).
+within 8 pclk plus 16 clk periods. An APB access while presetn is low or in
+the 2 pclk edges after it rises waits with apb_pready low until the pclk
+registers leave reset, and then completes (interface specification, section
+2.5).
 
 9. Power
 ========

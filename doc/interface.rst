@@ -39,7 +39,8 @@ apb_penable         in     1       pclk   APB access phase
 apb_pwrite          in     1       pclk   write access
 apb_pwdata          in     32      pclk   write data
 apb_prdata          out    32      pclk   read data
-apb_pready          out    1       pclk   always 1
+apb_pready          out    1       pclk   low while the pclk registers are
+                                          in reset (section 3)
 apb_pslverr         out    1       pclk   unmapped address
 scan_en             in     1       --     scan shift enable, 0 in function
 scan_mode           in     1       --     test-mode pin, read by no logic
@@ -68,11 +69,13 @@ A tile closes as the specification gives in section 3.1. det_ready is low:
 * while rst_n or its synchronizer holds the clk domain in reset, and after it
   until the first configuration load;
 * while the builder completes an early-closed tile by itself;
-* when no RHS buffer is free, which happens only when the heights or records
-  are held back by their receivers for longer than a tile period.
+* when the buffer offered to the next tile is not yet free (specification,
+  section 8.1), as when beats come faster than tiles are solved or the
+  outputs are held back.
 
-At one beat every four cycles (350 Mpixel/s) with outputs always ready,
-det_ready never holds the stream back after the first tile is in.
+With four lanes, at one beat every four cycles (350 Mpixel/s) with outputs
+always ready, det_ready never holds the stream back after the first tile is
+in.
 
 2.3 Height stream
 -----------------
@@ -113,8 +116,9 @@ APB shadow write while a tile's first beat arrives     no effect on the tile: ti
 COMMIT in the same cycle as a tile's first beat        the tile takes the old set or the new set
                                                        whole; which one is free (the toggle is
                                                        asynchronous)
-COMMIT less than 4 pclk periods after another COMMIT   software must not do this; the clk side
-                                                       may take either set whole, or a mix
+less than 4 pclk periods between the access phases     software must not do this; the clk side
+of two COMMIT writes                                   takes whole sets only, each as the shadow
+                                                       registers stood at a COMMIT access
 tile arrives while both RHS buffers are owned          det_ready stays low until a buffer frees
 output stalled while the next tile completes           the next tile waits in its RHS buffer; its
                                                        solve starts once the stalled record is
@@ -124,8 +128,9 @@ APB access while rst_n holds the clk domain            completes at once: writes
                                                        registers, STATUS reads the last status
                                                        received
 rst_n during a tile                                    the tile and all in flight are dropped
-APB access within 2 pclk edges after presetn rises     the pclk domain is still in reset: a read
-                                                       returns the reset value and a write is lost
+APB access while presetn is low or in the 2 pclk       apb_pready stays low until the pclk
+edges after it rises                                   registers leave reset, then the access
+                                                       completes
 COMMIT or first beat after a reset ends                det_ready rises once the reload of section
                                                        9.2 of the specification is done, within
                                                        8 pclk plus 16 clk periods of the later
@@ -135,12 +140,17 @@ COMMIT or first beat after a reset ends                det_ready rises once the 
 3. Registers
 ============
 
-The registers sit in the pclk domain and are reached by APB with no wait
-state. Addresses are byte addresses; bits not listed read 0 and ignore writes.
+The registers sit in the pclk domain and are reached by APB. apb_pready is
+low while the pclk registers are in reset, from presetn falling
+(asynchronously) until its two-stage synchronizer releases them at the second
+pclk edge after presetn rises, and an access phase in that time waits. Outside
+reset apb_pready is 1 and every access completes in its first access-phase
+cycle. Addresses are byte addresses; bits not listed read 0 and ignore writes.
 An access to an address not listed completes with apb_pslverr high, writes
 nothing and reads 0. apb_prdata and apb_pslverr take the values of an access
-at the end of its setup phase and keep them through the access phase and the
-pclk cycle after it. After a pclk cycle with apb_psel low both are 0 until the
+at the end of its setup phase, and again at each pclk edge of an access phase
+that waits, and keep them through the rest of the access phase and the pclk
+cycle after it. After a pclk cycle with apb_psel low both are 0 until the
 next setup phase ends. The following table lists the registers.
 
 =======  ==========  ====  ==========================================================
@@ -159,13 +169,16 @@ offset   name        type  fields (reset value)
 0x02C    SOLVE       RW    [3:0] V-cycles (4), [6:4] n_pre (2), [10:8] n_post (1),
                            [21:16] n_bottom (24)
 0x030    ATTR        RW    [3:0] ring width R (4), [31:16] area threshold T (16)
-0x040    COMMIT      WO    write with bit 0 set copies every shadow register above to
-                           the held set and sends it to the clk domain; reads 0
+0x040    COMMIT      WO    write with bit 0 set copies every shadow register above, as
+                           it stands at the access, to the held set and sends it to
+                           the clk domain; reads 0
 0x044    STATUS      RO    [7:0] tiles completed since rst_n, modulo 256;
                            [8] EARLY and [9] MISSING of the last record;
                            [10] PIT of the last record
-0x048    SOLVE_TIME  RO    [23:0] clk cycles from the start of the last tile's solve
-                           to the end of its last V-cycle (0 after rst_n)
+0x048    SOLVE_TIME  RO    [23:0] clk cycles from the start of a solve to the end of
+                           its last V-cycle (0 after rst_n), of the last tile whose
+                           solve has ended, shown from the end of that solve, so
+                           while a record waits it is one tile ahead of STATUS
 =======  ==========  ====  ==========================================================
 
 STATUS and SOLVE_TIME show a tile within 8 pclk periods after its record is

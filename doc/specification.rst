@@ -119,8 +119,9 @@ whichever comes first.
 * ``det_last`` at pixel 16,383 is a normal tile.
 * ``det_last`` at a pixel p below 16,383 is an early close. The builder then
   completes the tile by itself as if pixels p+1 to 16,383 had arrived with
-  slopes of zero, at one pixel a cycle, with ``det_ready`` low. The record's
-  EARLY flag is set.
+  slopes of zero, at one pixel a cycle, with ``det_ready`` low. ``det_ready``
+  rises at most 16,383 - p + 32 cycles after the ``det_last`` beat, once a
+  buffer is free. The record's EARLY flag is set.
 * No ``det_last`` at pixel 16,383 is a missing close. The tile closes there and
   the record's MISSING flag is set. The next beat is pixel 0 of the next tile.
   A late ``det_last`` therefore shows as a MISSING tile followed by an EARLY
@@ -552,6 +553,8 @@ level 4 (8 x 8), 48 passes of 12 cycles         580       580
 one V-cycle (limit 60,000 / LANES)              14,249    22,441
 ==============================================  ========  ========
 
+At the default sweep counts a solve of V V-cycles takes V times the one
+V-cycle figure of its lane count, within 20 cycles, which SOLVE_TIME shows.
 At four lanes the V-cycle is 5.0% inside its limit. The waits of section 7.5
 cost 89 cycles of a V-cycle at either lane count, and the rest is the passes
 themselves.
@@ -723,17 +726,17 @@ high, and by the height stream otherwise.
 
 The next solve starts only after the height stream has sent word 2,047, the
 record has been accepted, and the attribute extractor reports idle. Until
-then the next tile waits in its full buffer, and a third tile waits at the
-detector stream, because both buffers are owned.
+then the next tile waits in its full buffer, the tile after it fills the
+freed buffer, and a fourth tile waits at the detector stream.
 
 8.5 Tile count and status
 -------------------------
 
 The tile counter holds the records accepted since rst, modulo 256. The record
 of a tile carries its low six bits as they were before that record, so the
-first tile after rst has TILE 0. The counter, the EARLY and MISSING flags of
-the last record, its PIT bit and SOLVE_TIME form the status that goes to the
-pclk side as section 9.2 gives.
+first tile after rst has TILE 0. The counter, the EARLY, MISSING and PIT bits
+of the last record, and the SOLVE_TIME of the last solve to end form the
+status that goes to the pclk side as section 9.2 gives.
 
 SOLVE_TIME counts the clk cycles from the first cycle in which the tile's
 first pass is offered up to the cycle in which the solve ends, both included.
@@ -744,11 +747,14 @@ together, and then keeps the held status unchanged for 64 clk cycles
 (45.7 ns), longer than the four pclk periods that the pclk side needs to see
 the toggle and copy. A status change during those cycles is sent when they end,
 with the status as it is then. The pclk side likewise holds the held
-configuration for four pclk periods after each configuration toggle. A COMMIT
-that comes sooner, which only happens right after the toggle that follows a
-reset, is carried out when the four periods have passed, with the shadow
-registers as they are then, so it applies up to three pclk periods later than
-section 9.2 gives.
+configuration for four pclk periods after each configuration toggle. Every
+COMMIT access stores the shadow set as it stands at that access. A COMMIT
+that comes sooner than four pclk periods after a toggle waits until they have
+passed and is then copied from that stored set, so shadow writes made after a
+COMMIT act only at the next COMMIT. The toggles that follow either reset start
+the count, and so does the toggle of every COMMIT, which flips one pclk period
+after its copy. A COMMIT at the least spacing of the interface specification,
+section 2.5, can therefore be held back too.
 
 8.6 Unit clock gates
 --------------------
@@ -806,7 +812,9 @@ presetn       4 pclk periods (40 ns)       synchronizer and the pclk
 No port accepts a transfer while the logic behind it is in reset. det_ready,
 hgt_tvalid and att_valid are each ANDed, after their flop, with the clk reset
 synchronizer output, which falls with rst_n without waiting for an edge.
-apb_pready is 1 and every access completes in its access phase.
+apb_pready is low while the presetn synchronizer holds the pclk registers in
+reset, so an access phase then waits. Outside reset apb_pready is 1 and every
+access completes in its first access-phase cycle.
 
 A reset of the clk domain alone (rst_n):
 
@@ -847,9 +855,10 @@ the RHS buffer that the tile fills. The front end uses it while the tile scans
 in, and the solver and the attribute extractor use the same copy when they own
 that buffer, so one tile never mixes two configurations and never sees a
 half-written set. A COMMIT applies to every tile whose first beat is accepted
-later than 4 pclk periods plus 8 clk periods after the COMMIT access.
+later than 8 pclk periods plus 8 clk periods after the COMMIT access, also
+when it is held back (section 8.5).
 
-Status (tile count, the flags of the last record and its solve time) returns from clk to pclk
+Status (tile count, the flags of the last record and the last solve time) returns from clk to pclk
 the same way: held in clk registers, qualified by a clk-side toggle that flips
 when the status changes and after every configuration load.
 
