@@ -325,7 +325,7 @@ proc within {box reach} {
 # via points, the M6 row and the boxes to check and to keep.
 # Stacks keep their spacing from the other stacks of the same net too, so
 # each is held under the name of its pin.
-proc stack_candidates {iterm owner} {
+proc stack_candidates {iterm owner {m4_steps {0}}} {
   global lower_grid m2_row_tracks row_height_dbu stack_reach trunk_rows track_offset track_pitch
   set shapes [pin_shapes $iterm]
   set stack_owner "$owner|[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -379,88 +379,90 @@ proc stack_candidates {iterm owner} {
   set candidates {}
   foreach start $starts {
     lassign $start first_layer xv y2c x3
-    set y4 [nearest_track $y2c $m4_offset $m4_pitch]
     set x5_near [nearest_track $x3 $m5_offset $m5_pitch]
     set x5_choices {}
     foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5} {
       lappend x5_choices [expr {$x5_near + $step * $m5_pitch}]
     }
-    foreach x5 $x5_choices {
-      # Rows inside the reach, nearest to the pin first
-      set rows {}
-      set low  [expr {int(ceil(double([lindex $reach 1] + 27 - $track_offset) / $track_pitch))}]
-      set high [expr {int(floor(double([lindex $reach 3] - 27 - $track_offset) / $track_pitch))}]
-      for {set row $low} {$row <= $high} {incr row} {
-        if {[expr {$row % 5}] in $trunk_rows && abs([row_y $row] - $y4) >= 40} {
-          lappend rows [list $row [expr {abs([row_y $row] - $pin_centre_y)}]]
-        }
-      }
-      foreach entry [lsort -integer -index 1 $rows] {
-        set row [lindex $entry 0]
-        set y6 [row_y $row]
-        set boxes {}
-        # M2 jog from the V1 (or the M2 pin) to the M3 track
-        if {$first_layer eq "M1"} {
-          set m2_low  [expr {min($xv, $x3) - 14}]
-          set m2_high [expr {max($xv, $x3) + 14}]
-          if {$m2_high - $m2_low < 38} {
-            set extra [expr {(38 - ($m2_high - $m2_low) + 1) / 2}]
-            incr m2_low -$extra
-            incr m2_high $extra
+    foreach m4_step $m4_steps {
+      set y4 [expr {[nearest_track $y2c $m4_offset $m4_pitch] + $m4_step * $m4_pitch}]
+      foreach x5 $x5_choices {
+        # Rows inside the reach, nearest to the pin first
+        set rows {}
+        set low  [expr {int(ceil(double([lindex $reach 1] + 27 - $track_offset) / $track_pitch))}]
+        set high [expr {int(floor(double([lindex $reach 3] - 27 - $track_offset) / $track_pitch))}]
+        for {set row $low} {$row <= $high} {incr row} {
+          if {[expr {$row % 5}] in $trunk_rows && abs([row_y $row] - $y4) >= 40} {
+            lappend rows [list $row [expr {abs([row_y $row] - $pin_centre_y)}]]
           }
-          lappend boxes [list M2 $m2_low [expr {$y2c - 9}] $m2_high [expr {$y2c + 9}]]
         }
-        # M3 from the M2 track to the M4 track
-        set m3_low  [expr {min($y2c, $y4) - 17}]
-        set m3_high [expr {max($y2c, $y4) + 17}]
-        if {$m3_high - $m3_low < 38} {
-          set extra [expr {(38 - ($m3_high - $m3_low) + 1) / 2}]
-          incr m3_low -$extra
-          incr m3_high $extra
-        }
-        lappend boxes [list M3 [expr {$x3 - 9}] $m3_low [expr {$x3 + 9}] $m3_high]
-        # M4 from the M3 track to the M5 track
-        set m4_low  [expr {min($x3, $x5) - 23}]
-        set m4_high [expr {max($x3, $x5) + 23}]
-        if {$m4_high - $m4_low < 86} {
-          set extra [expr {(86 - ($m4_high - $m4_low) + 1) / 2}]
-          incr m4_low -$extra
-          incr m4_high $extra
-        }
-        lappend boxes [list M4 $m4_low [expr {$y4 - 12}] $m4_high [expr {$y4 + 12}]]
-        # M5 from the M4 track to the row
-        set m5_low  [expr {min($y4, $y6) - 27}]
-        set m5_high [expr {max($y4, $y6) + 27}]
-        lappend boxes [list M5 [expr {$x5 - 12}] $m5_low [expr {$x5 + 12}] $m5_high]
+        foreach entry [lsort -integer -index 1 $rows] {
+          set row [lindex $entry 0]
+          set y6 [row_y $row]
+          set boxes {}
+          # M2 jog from the V1 (or the M2 pin) to the M3 track
+          if {$first_layer eq "M1"} {
+            set m2_low  [expr {min($xv, $x3) - 14}]
+            set m2_high [expr {max($xv, $x3) + 14}]
+            if {$m2_high - $m2_low < 38} {
+              set extra [expr {(38 - ($m2_high - $m2_low) + 1) / 2}]
+              incr m2_low -$extra
+              incr m2_high $extra
+            }
+            lappend boxes [list M2 $m2_low [expr {$y2c - 9}] $m2_high [expr {$y2c + 9}]]
+          }
+          # M3 from the M2 track to the M4 track
+          set m3_low  [expr {min($y2c, $y4) - 17}]
+          set m3_high [expr {max($y2c, $y4) + 17}]
+          if {$m3_high - $m3_low < 38} {
+            set extra [expr {(38 - ($m3_high - $m3_low) + 1) / 2}]
+            incr m3_low -$extra
+            incr m3_high $extra
+          }
+          lappend boxes [list M3 [expr {$x3 - 9}] $m3_low [expr {$x3 + 9}] $m3_high]
+          # M4 from the M3 track to the M5 track
+          set m4_low  [expr {min($x3, $x5) - 23}]
+          set m4_high [expr {max($x3, $x5) + 23}]
+          if {$m4_high - $m4_low < 86} {
+            set extra [expr {(86 - ($m4_high - $m4_low) + 1) / 2}]
+            incr m4_low -$extra
+            incr m4_high $extra
+          }
+          lappend boxes [list M4 $m4_low [expr {$y4 - 12}] $m4_high [expr {$y4 + 12}]]
+          # M5 from the M4 track to the row
+          set m5_low  [expr {min($y4, $y6) - 27}]
+          set m5_high [expr {max($y4, $y6) + 27}]
+          lappend boxes [list M5 [expr {$x5 - 12}] $m5_low [expr {$x5 + 12}] $m5_high]
 
-        set candidate [dict create]
-        set fits 1
-        foreach box $boxes {
-          lassign $box layer bx1 by1 bx2 by2
-          lassign [dict get $lower_grid [expr {$layer eq "M2" ? "M3" : $layer}]] - - - space
-          if {![within [lrange $box 1 end] $reach]} {
-            dict incr ::stack_misses "$layer reach"
-            set fits 0
-            break
+          set candidate [dict create]
+          set fits 1
+          foreach box $boxes {
+            lassign $box layer bx1 by1 bx2 by2
+            lassign [dict get $lower_grid [expr {$layer eq "M2" ? "M3" : $layer}]] - - - space
+            if {![within [lrange $box 1 end] $reach]} {
+              dict incr ::stack_misses "$layer reach"
+              set fits 0
+              break
+            }
+            if {![box_clear $layer $bx1 $by1 $bx2 $by2 [list $owner $stack_owner] $space]} {
+              dict incr ::stack_misses $::blocker
+              set fits 0
+              break
+            }
           }
-          if {![box_clear $layer $bx1 $by1 $bx2 $by2 [list $owner $stack_owner] $space]} {
-            dict incr ::stack_misses $::blocker
-            set fits 0
-            break
+          if {!$fits} {
+            continue
           }
+          dict set candidate first_layer $first_layer
+          dict set candidate points [list $xv $y2c $x3 $y4 $x5 $y6]
+          dict set candidate row $row
+          dict set candidate x $x5
+          dict set candidate boxes $boxes
+          dict set candidate stack_owner $stack_owner
+          dict set candidate cost [expr {abs($y6 - $pin_centre_y) + abs($x5 - $x3)}]
+          dict set candidate away [expr {$x5 >= $cell_centre_x ? 1 : -1}]
+          lappend candidates $candidate
         }
-        if {!$fits} {
-          continue
-        }
-        dict set candidate first_layer $first_layer
-        dict set candidate points [list $xv $y2c $x3 $y4 $x5 $y6]
-        dict set candidate row $row
-        dict set candidate x $x5
-        dict set candidate boxes $boxes
-        dict set candidate stack_owner $stack_owner
-        dict set candidate cost [expr {abs($y6 - $pin_centre_y) + abs($x5 - $x3)}]
-        dict set candidate away [expr {$x5 >= $cell_centre_x ? 1 : -1}]
-        lappend candidates $candidate
       }
     }
   }
@@ -830,6 +832,12 @@ foreach net $trunk_nets {
     set key "$owner [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set stack_misses [dict create]
     set candidates [stack_candidates $iterm $owner]
+    # Where both trunk rows in reach lie too close to the M4 track nearest
+    # the pin for the V45 and V56 to stand apart, the M4 track above or
+    # below takes the jog.
+    if {[llength $candidates] == 0} {
+      set candidates [stack_candidates $iterm $owner {1 -1}]
+    }
     dict set pin_candidates $key $candidates
     dict set pin_misses $key $stack_misses
     foreach candidate $candidates {
