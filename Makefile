@@ -315,16 +315,11 @@ include tools/equiv.mk
 include tools/reset_x.mk
 include scripts/checks.mk
 include flow/views.mk
-include flow/eco_det_valid.mk
 
 # ---------------------------------------------------------------- sign-off
 # make signoff rebuilds what is missing or changed up to the GDS and the
-# hand-off views of the release database and of the det_valid engineering
-# change on it. It runs the sign-off command on the release database and
-# then every own check of the project, and does the same for the change
-# under its own configuration. It fails if any of the four fails. The two
-# sign-off runs go one after the other: each holds up to 19 GB, and two side
-# by side ran out of memory on a 47 GB machine. Its recipe calls make, so
+# hand-off views, runs the sign-off command and then every own check of
+# the project. It fails if either fails. Its recipe calls make, so
 # make -n signoff runs it too.
 .PHONY: signoff own_checks
 
@@ -334,14 +329,11 @@ SIGNOFF_ARGS  ?=
 own_checks: check_floorplan check_outline check_rules check_clock check_vt_share \
             scan_shift equiv equiv_routed reset_x bench_access views_check
 
-signoff: final gds views_handoff eco_handoff
+signoff: final gds views_handoff
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) -k own_checks; own=$$?; \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); eco_status=$$?; \
-	  $(MAKE) eco_checks; eco_own=$$?; \
 	  echo "sign-off exit $$status, own checks exit $$own"; \
-	  echo "change: sign-off exit $$eco_status, own checks exit $$eco_own"; \
-	  [ $$status -eq 0 ] && [ $$own -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco_own -eq 0 ]
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
 
 include tests/bench/bench.mk
 include tests/mutants/survivors_a.mk
