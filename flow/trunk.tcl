@@ -153,8 +153,14 @@ proc remove_shape {layer x1 y1 x2 y2 owner} {
 
 # Smallest gap from a box to any shape on the layer that none of OWNERS
 # holds, up to LIMIT. Returns 1 when every gap is at least LIMIT.
+# Two convex corners on M4 to M7 also need 40 nm in x or in y, which the
+# round distance alone lets pass where the pin stacks keep 48 nm.
+set corner_space 40
+set corner_layers {M4 M5 M6 M7}
+
 proc box_clear {layer x1 y1 x2 y2 owners limit} {
-  global bins bin_size blocker
+  global bins bin_size blocker corner_space corner_layers
+  set corner [expr {$layer in $corner_layers ? $corner_space : 0}]
   for {set bx [expr {($x1 - $limit) / $bin_size}]} {$bx <= ($x2 + $limit) / $bin_size} {incr bx} {
     for {set by [expr {($y1 - $limit) / $bin_size}]} {$by <= ($y2 + $limit) / $bin_size} {incr by} {
       if {![info exists bins($layer,$bx,$by)]} {
@@ -167,7 +173,7 @@ proc box_clear {layer x1 y1 x2 y2 owners limit} {
         }
         set dx [expr {max($sx1 - $x2, $x1 - $sx2, 0)}]
         set dy [expr {max($sy1 - $y2, $y1 - $sy2, 0)}]
-        if {$dx * $dx + $dy * $dy < $limit * $limit} {
+        if {$dx * $dx + $dy * $dy < $limit * $limit || max($dx, $dy) < $corner} {
           set blocker "$layer $sowner"
           return 0
         }
