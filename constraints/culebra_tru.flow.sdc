@@ -15,15 +15,15 @@ source [file join [file dirname [info script]] culebra_tru.ports.sdc]
 
 # ---------------------------------------------------------------- scan ports
 # scan_en and scan_mode stay free here, so that hold repair also sees the
-# shift paths. The scan ports get the shift budget of 3.0 ns, bounded by
-# the 10 ns shift period in place of the 714 ps functional one.
+# shift paths. The scan ports get the shift budget of 3.0 ns, and the paths
+# from the scan inputs are bounded by the 10 ns shift period in place of
+# the 714 ps functional one. The scan outputs are not: once the chains are
+# stitched, the last flop of each chain drives its scan_out in func too,
+# and the scan constraints then give it the functional budget.
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay  {*}$clk_arrival -max 3000 $scan_inputs
 set_input_delay  {*}$clk_arrival -min 0    $scan_inputs
 set_output_delay {*}$clk_arrival -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0    [get_ports {scan_out[*]}]
 
-# Shift runs at 100 MHz, so the paths from and to the scan ports get the
-# shift period as their bound.
 set_max_delay 10000 -from $scan_inputs
-set_max_delay 10000 -to [get_ports {scan_out[*]}]

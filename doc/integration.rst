@@ -557,7 +557,7 @@ reaches. "constant 0" marks a scan control that func mode holds at 0, and
 "clock" marks a clock pin.
 
 The scan ports carry no functional data. Their func budgets of 100 ps against
-clk (4.0 ns against pclk for scan_out[13]) only bound their paths. In shift
+clk (4.0 ns against pclk for scan_out[16]) only bound their paths. In shift
 mode every port has 3.0 ns each way (section 10).
 
 The following table lists every signal pin in func mode. Positions are pin
@@ -766,8 +766,8 @@ is inverted on a chain of odd length and true on one of even length.
 
 .. include:: integration/scan_table.rst
 
-Chain 13 holds clk flops first and pclk flops last, with the lockup latch
-scan_lockup_13 (DLLx1) between them. The latch is clocked from the CLK net of
+Chain 16 holds clk flops first and pclk flops last, with the lockup latch
+scan_lockup_16 (DLLx1) between them. The latch is clocked from the CLK net of
 the last clk flop and is transparent while that clock is low. Each bit thus
 reaches the latch output in the low phase and stays there through the next
 rising edge, at which the first pclk flop takes it. The shift mode times this

@@ -1582,7 +1582,7 @@ flow/scan_stitch.tcl stitches the placed design (6_place.odb) into
 7_stitch.odb. Each flop is given the clock port that its CLK net reaches
 through the clock gates. The clk flops are split into 24 regions by repeated
 cuts across the longer side of each region, one region for each chain, and the
-region of chain 13 is cut toward the pclk flops. Each region is ordered along a
+region of chain 16 is cut toward the pclk flops. Each region is ordered along a
 serpentine over horizontal stripes, up its west half and down its east half, so
 that both ends of the chain lie on its south side. The regions are matched to
 the scan_in pins west to east by position, so that the ends of neighbouring
@@ -1624,21 +1624,20 @@ the clock tree stage.
 =========================  ==================================================
 quantity                   value
 =========================  ==================================================
-scan flops                 26,489 (25,914 on clk, 575 on pclk)
+scan flops                 26,737 (25,914 on clk, 823 on pclk)
 chains                     24
-chain length               1,104 flops in 17 chains, 1,103 in chains 0, 1, 3,
-                           5, 6, 9 and 10
-clock domains              clk only, except chain 13
-chain 13                   529 clk flops, the lockup latch, then the 575 pclk
+chain length               1,114 flops in 23 chains, 1,115 in chain 16
+clock domains              clk only, except chain 16
+chain 16                   292 clk flops, the lockup latch, then the 823 pclk
                            flops
-lockup latch               scan_lockup_13 (DLLx1), clocked by the CLK net of
+lockup latch               scan_lockup_16 (DLLx1), clocked by the CLK net of
                            the last clk flop, transparent while it is low
-flop to flop wire          43.9 mm in total, 1.4 to 3.0 mm a chain, 1.66 um
-                           mean and 61.5 um longest step (placement centres,
+flop to flop wire          43.8 mm in total, 1.5 to 2.8 mm a chain, 1.64 um
+                           mean and 81.8 um longest step (placement centres,
                            Manhattan)
-scan_en tree               1,382 SE nets, at most 32 SE pins a net
-repair after stitching     75 buffers on 53 nets, 15 cells resized
-setup WNS at stitching     -25 ps (-13 ps after placement), from the SI load
+scan_en tree               1,368 SE nets, at most 33 SE pins a net
+repair after stitching     69 buffers on 51 nets, 14 cells resized
+setup WNS at stitching     -40 ps (-28 ps after placement), from the SI load
                            on each QN, with ideal clocks
 =========================  ==================================================
 

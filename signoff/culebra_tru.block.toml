@@ -49,8 +49,8 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_13"]
-reason = "lockup latch where scan chain 13 passes from clk to pclk flops; transparent while clk is low"
+names  = ["scan_lockup_16"]
+reason = "lockup latch where scan chain 16 passes from clk to pclk flops; transparent while clk is low"
 
 [[allow]]
 what   = "unread_input"
@@ -69,9 +69,9 @@ reason    = "synthesis moves part of the carry-save addition across the lane's s
 # ---------------------------------------------------------------- scan ports in func
 # The specification budgets the scan ports only in shift. In func their
 # paths still exist once the chains are stitched, so they get 100 ps against
-# clk, and chain 13, which ends on pclk flops, the APB budget against pclk.
+# clk, and chain 16, which ends on pclk flops, the APB budget against pclk.
 [[timing.port]]
-name      = ["scan_out[13]"]
+name      = ["scan_out[16]"]
 modes     = ["func"]
 output_ns = [0.0, 4.0]
 
