@@ -338,3 +338,4 @@ signoff: final gds views_handoff
 include tests/bench/bench.mk
 include tests/mutants/survivors_a.mk
 include tests/mutants/survivors_b.mk
+include tests/mutants/survivors_c.mk
