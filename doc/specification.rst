@@ -1085,24 +1085,28 @@ rows, the macro pins and the edge pins share one grid.
 11.1 Outline
 ------------
 
-The following table gives the outline of the current netlist (LANES = 4).
+The core is sized from the synthesis of the frozen RTL (LANES = 4), and a
+later RTL change keeps it, so the outline that the chip plans for stays the
+same. The following table gives the outline and the current netlist in it.
 
 =========================  ============  ==========================================
 quantity                   value         derivation
 =========================  ============  ==========================================
-synthesized cells          111,297       scan flops not yet swapped in
-standard-cell area         16,219 um2    LEF sizes of the synthesized cells
+frozen RTL, cell area      16,219 um2    LEF sizes of its 111,297 synthesized cells
 core area                  97,891 um2    (16,219 + 42,496) / 0.60
 core                       342.684 x     width rounded to sites, height to rows
                            285.660 um
+current netlist            112,848       synthesized cells, 16,481 um2, scan flops
+                                         not yet swapped in
+starting utilization       60.25%        (16,481 + 42,496) / 97,891, within 1%
+                                         of 60%
 die                        347.004 x     core plus 2.16 um each side
                            289.980 um
 macro channel              11.49 um      (342.684 - 15 x 16.720) / 8, at least 7 um
 street                     117.6 um      core height less the two macro rows
 =========================  ============  ==========================================
 
-The script stops if the channel comes out under 7 um. At LANES = 2 the
-smaller netlist still leaves about 9 um.
+The script stops if the channel comes out under 7 um.
 
 11.2 Macro rows
 ---------------
@@ -1632,12 +1636,12 @@ chain 16                   292 clk flops, the lockup latch, then the 823 pclk
                            flops
 lockup latch               scan_lockup_16 (DLLx1), clocked by the CLK net of
                            the last clk flop, transparent while it is low
-flop to flop wire          43.8 mm in total, 1.5 to 2.8 mm a chain, 1.64 um
-                           mean and 81.8 um longest step (placement centres,
+flop to flop wire          44.0 mm in total, 1.5 to 2.9 mm a chain, 1.65 um
+                           mean and 89.5 um longest step (placement centres,
                            Manhattan)
-scan_en tree               1,368 SE nets, at most 33 SE pins a net
-repair after stitching     69 buffers on 51 nets, 14 cells resized
-setup WNS at stitching     -40 ps (-28 ps after placement), from the SI load
+scan_en tree               1,403 SE nets, at most 39 SE pins a net
+repair after stitching     71 buffers on 53 nets, 13 cells resized
+setup WNS at stitching     -57 ps (-52 ps after placement), from the SI load
                            on each QN, with ideal clocks
 =========================  ==================================================
 

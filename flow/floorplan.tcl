@@ -24,12 +24,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $start_util}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set channel     [expr {($core_width - 15 * $macro_width) / 8.0}]
-puts [format "floorplan: %d cells, %.1f um2 of cells, core %.3f x %.3f um, channel %.2f um" \
-  $cell_count $cell_area $core_width $core_height $channel]
+lassign $core_outline core_width core_height
+set channel [expr {($core_width - 15 * $macro_width) / 8.0}]
+puts [format "floorplan: %d cells, %.1f um2 of cells, core %.3f x %.3f um, %.2f%% starting utilization, channel %.2f um" \
+  $cell_count $cell_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $channel]
 if {$channel < $least_channel} {
   error [format "channel of %.2f um is under the %.1f um floor" $channel $least_channel]
 }

@@ -31,6 +31,12 @@ set flow_sdc   $::env(FLOW_SDC)
 set macro_area      42496.0
 set start_util      0.60
 set aspect          1.2
+
+# The synthesis of the frozen RTL sized the core at 60% starting utilization
+# and 1.2:1 (run record "RTL freeze"). Later RTL changes keep that outline,
+# which the chip has planned for, and the outline check judges their
+# utilization in it.
+set core_outline    {342.684 285.660}
 set die_margin      2.16
 set macro_width     16.720
 set macro_height    84.000
