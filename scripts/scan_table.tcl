@@ -111,11 +111,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend lockups [$inst getName]
         set next D
       }
-      BUF* - HB* {
+      BUF* - HB* - CKBUF* {
         incr buffers
         set next A
       }
-      INV* {
+      INV* - CKINV* {
         incr inverters
         incr inversions
         set next A
