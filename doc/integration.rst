@@ -15,35 +15,34 @@ LEF, Liberty views, netlist, SPEF and SDC. The Makefile builds every view from
 the repository (section 4). The block measures 347.004 x 289.980 um on ASAP7,
 runs from clk (1,400 MHz) and pclk (100 MHz), and holds 31 SRAM macros of the
 kit's abstract fakeram kind, whose layout the chip supplies (section 11).
+These notes describe release 1.3, whose layout make builds from commit
+df7e3bd with no engineering change (section 4.6).
 
-The figures in these notes come from the runs in the following table. S6 is
-one ``make signoff`` from a clean checkout of commit 3d37955, the first run
-with the clock trunks drawn by script (specification, section 10.2). CC, VC,
-PC and GT ran on a second build of the same commit, whose final database,
-netlist and GDS have the same checksums as those of S6 and whose hand-off
-views match the MANIFEST of S6 file for file. PC read the workload activity
-written by S6. The generated tables (GT) name the commit of the database in
-their first lines. Each figure below carries the key of its run.
+The figures in these notes come from the runs in the following table. S10 is
+one ``make signoff`` from a clean clone of commit df7e3bd, in which the
+sign-off command gave SIGNOFF PASS with 28 checks and every own check of the
+project passed. CC, VC, RC, PC and GT ran on a second build of the same
+commit, whose final netlist and GDS have the sha256 of those of S10 (9adb67fc
+and a7d57c88) and whose hand-off views match the MANIFEST of S10 file for
+file. PC read the workload activity written by S10. The generated tables (GT)
+name the commit of the database in their first lines. Each figure below
+carries the key of its run.
 
 ====  =======================================================  ===========================
 key   run                                                      gives
 ====  =======================================================  ===========================
-S6    sixth whole sign-off run, func and shift modes at SS,    timing, clock arrivals,
-      TT and FF (runs/, Sixth whole sign-off run)              power at TT, static drop
-CC    ``make check_clock`` on the final layout of S6           clock insertion and skew
+S10   tenth whole sign-off run, func and shift modes at SS,    timing, clock arrivals,
+      TT and FF, with the own checks that follow it (run       power at TT, static drop,
+      record APB registers and release 1.3)                    file check of the views
+CC    ``make check_clock`` on the final layout                 clock insertion and skew
                                                                at SS and FF
-VC    ``make views_check`` on the hand-off views of the final  checks of the hand-off
-      layout of S6                                             views
-PC    ``make power_corner`` on the final layout of S6, with    power at SS, TT and FF
-      the workload activity written by S6
-GT    ``make integration_tables`` on the final layout of S6    pin, scan and macro tables
-VS    ``make views_check views_check_bad`` on the views of a   checks of the SDC of each
-      third build, of commit cd2ca49, whose final database,    corner
-      netlist and GDS are those of S6 (run record Falling
-      det_valid hold arc, section 5.3)
-EC    ``make eco_checks`` on the det_valid engineering change  checks of the views of
-      of release 1.2 (run record det_valid engineering         release 1.2
-      change, section 4)
+VC    ``make views_check views_check_bad`` on the hand-off     checks of the hand-off
+      views                                                    views
+RC    ``make check_rules edge_clearance`` on the final layout  reserved tracks, edge
+                                                               clearance
+PC    ``make power_corner`` on the final layout, with the      power at SS, TT and FF
+      workload activity written by S10
+GT    ``make integration_tables`` on the final layout          pin, scan and macro tables
 ====  =======================================================  ===========================
 
 Figures that rest on the abstract SRAM model (typical corner only, with a 10%
@@ -98,14 +97,12 @@ COMMIT writes. The register map is in the interface specification, section 3.
 =================
 
 The hand-off views are written from the final routed database by ``make
-views_handoff`` into the ``views`` folder of the build. The same target writes
-``MANIFEST`` into that folder, which names the commit and the database that the
-views were built from and gives each file's size and sha256. The views are not
-committed. The sign-off command passes on the layout that they come from, also
-with the release bars of release 1.1, but the views themselves are read only
-by the project's own checks. On the views of release 1.1 one of them stays
-open (section 4.5). Release 1.2 hands over the views of the det_valid
-engineering change, on which every view check passes (section 4.6).
+views_handoff`` into build/culebra_tru/views. The same target writes
+``MANIFEST`` into that folder, which names the commit and the database that
+the views were built from and gives each file's size and sha256. The views are
+not committed. The sign-off command passes on the layout that they come from
+[S10], and the views themselves are read by the project's own checks, which
+pass on them at SS, TT and FF (section 4.5).
 
 The following table lists the views.
 
@@ -198,20 +195,10 @@ pin of the register given by -reference_pin, the one nearest the mean clock
 arrival at that corner, which is the register that sign-off's func mode picks
 there. The top reads the SDC of the corner that it times.
 
-Release 1.1 (tag v1.1) still hands over one SDC for all three corners,
-written with the three corners loaded together. Its reference registers
-(u_sequencer.cfg_a[189] for clk, u_apb_regs.captured_solve_time[19] for
-pclk) leave port slacks at ss up to 7.32 ps off sign-off's, because at ss
-they differ from the func mode's own choice in their early and late arrival
-and in the part of the clock tree that they share with the launching
-registers (run record Falling det_valid hold arc, section 5.1). The SDC of
-each corner, written since, removes that difference.
-
 The writer names the slow library in every set_driving_cell, which a session
-with the ff or tt libraries alone can't read (error STA-0115 on the SDC of the
-earlier flow). The driving cells are therefore written with the cell name
-alone, which binds to the library of the corner that is read, as in the func
-SDC.
+with the ff or tt libraries alone can't read (error STA-0115). The driving
+cells are therefore written with the cell name alone, which binds to the
+library of the corner that is read, as in the func SDC.
 
 4.4 Checks of the views
 -----------------------
@@ -264,222 +251,107 @@ run the proof, so the proof must have run on the same netlist first.
 4.5 Results
 -----------
 
-The checks ran on the views of the final layout of S6 [VC], which match the
-MANIFEST of S6 file for file, and again on the views of a build of commit
-cd2ca49, which writes the SDC of each corner [VS]. That build's LEF, Liberty,
-SPEF, netlist and GDS have the checksums of S6. The abstract check passed, and
-so did the file check once ``make equiv_routed`` had proved the netlist. The
-Liberty check failed at every corner on the det_valid arcs. The single SDC of
-S6 failed at ss on the port slacks, and the SDC of each corner passed at every
-corner [VS] (below). ``make views_check`` therefore still fails, on the
-Liberty check alone. The item stands among the open items of sign-off
-(views_check).
-
-In ``make views_check_bad`` [VS], the abstract, SDC and file checks each
-failed on their bad input for the reason that the input was made for, and
-the Liberty check failed on the two late arcs of hgt_tvalid and otherwise on
-exactly the det_valid arcs that the unchanged ss view misses. Paths through an
-SRAM rest on their typical model, so their figures are estimates.
+Every view check passed at SS, TT and FF, the file check once ``make
+equiv_routed`` had proved the netlist [S10]. The figures below come from the
+same checks on the views of the second build [VC], which match the MANIFEST of
+S10 file for file. In ``make views_check_bad`` [VC] each check failed on its
+bad input for the reason that the input was made for: the Liberty check on
+the two late arcs of hgt_tvalid alone, the abstract check on the moved pin and
+the closed track, the SDC check on each of the three faults, and the file
+check on the netlist, the proved netlist and the GDS.
 
 The following table gives, for each port group, the largest difference
 between an arc of the view and the same arc of the routed block, in ps. Each
 group's inputs count their setup and hold arcs and its outputs their early and
-late clock-to-output, rise and fall, 1,536 arcs at each corner. The reset
-group has no arc in either session (section 4.1).
+late clock-to-output, rise and fall, 1,540 arcs at each corner. The reset
+group has no arc in either session (section 4.1). Paths through an SRAM rest
+on their typical model, so their figures are estimates.
 
 =========  =====  =====  =====  ==============================
 group      ss     tt     ff     largest of the three
 =========  =====  =====  =====  ==============================
-detector   12.46  8.99   6.93   det_valid hold, fall (ss)
-heights    0.85   0.41   0.54   hgt_tdata[126] late, rise (ss)
-records    0.66   0.41   0.48   att_data[63] late, fall (ss)
-apb        0.78   0.65   0.42   apb_prdata[10] late, fall (ss)
-scan       1.10   0.53   0.60   scan_out[2] late, fall (ss)
+detector   0.62   0.20   0.25   det_ready late, rise (ss)
+heights    0.53   0.35   0.40   hgt_tdata[23] late, fall (ss)
+records    0.90   0.41   0.49   att_data[56] late, rise (ss)
+apb        0.78   0.52   0.48   apb_prdata[2] late, rise (ss)
+scan       1.08   0.57   0.60   scan_out[4] late, fall (ss)
 =========  =====  =====  =====  ==============================
-
-The arcs beyond the limit of 2% or 3 ps, whichever is larger, are all of
-det_valid. The following table gives them as the check reports them, in ps.
-
-======  ===========  =======  =======  ==========  =====
-corner  arc          view     block    difference  limit
-======  ===========  =======  =======  ==========  =====
-ss      hold, fall   235.13   222.67   12.46       4.45
-ss      setup, rise  3.20     -1.67    4.87        3.00
-tt      hold, fall   185.95   176.96   8.99        3.54
-ff      hold, fall   157.39   150.46   6.93        3.01
-======  ===========  =======  =======  ==========  =====
-
-Each view asks the top for more hold time, and at ss for more setup time, at
-det_valid than the block needs, so the misses err to the safe side. The cause
-of the falling hold arc is known (run record Falling det_valid hold arc,
-section 4). The timing model writer times the two inputs of the AND2
-_157581_, which both carry det_valid, as switching together, and so counts
-its falling B to Y arc shorter than the block does. With joint inputs timed
-one by one, view and block agree on every entry of the hold table. No fix was
-committed, because the cause lies in the layout timer, so the item stays
-open. The rising setup arc at ss is new on this layout. It has the same
-cause: with joint inputs timed one by one in the model writer, it agrees too,
-but the hold arcs of several APB inputs then read up to 21.0 ps below the
-block, on the unsafe side (run record Falling det_valid hold arc, section
-5.2).
 
 The following table gives the insertion delay that each view carries, from
 the clock pin to the earliest and latest register and macro clock pin, rise
 edge, in ps and without derates. The top balances its tree against these
 figures. They are taken without the driving cell that the func constraints
 put at each clock pin, so they lie below the figures of section 7. Derated,
-the latest arrival at ss lies 12.1 ps (clk) and 30.2 ps (pclk) below that of
+the latest arrival at ss lies 12.9 ps (clk) and 15.4 ps (pclk) below that of
 the clock check [CC]. With the derates applied, each figure equals the
 block's own latency within 0.01 ps.
 
 =====  ======  ========  ========  ==================
 clock  corner  earliest  latest    minimum period
 =====  ======  ========  ========  ==================
-clk    ss      273.22    321.13    707.25
-clk    tt      207.80    246.17    541.84
-clk    ff      169.62    205.33    527.93
-pclk   ss      109.04    132.05    937.15
-pclk   tt      85.77     104.63    640.37
-pclk   ff      72.54     89.36     473.52
+clk    ss      260.54    312.57    713.53
+clk    tt      199.48    239.93    555.02
+clk    ff      164.36    200.13    529.54
+pclk   ss      149.42    167.00    1,523.84
+pclk   tt      116.07    131.20    1,044.45
+pclk   ff      97.20     111.27    779.02
 =====  ======  ========  ========  ==================
 
 The minimum period of each view equals the one that the block's
-register-to-register paths give, uncertainty included, within 0.12 ps at
+register-to-register paths give, uncertainty included, within 0.01 ps at
 every corner.
 
 The abstract passed all 16 items. It measures 347.004 x 289.980 um like the
 die, holds 393 pins for the 393 ports in the five rows of the pin plan, with
 clk on M7 track 2710 and pclk on track 2870, and VDD and VSS on M9. Its
-156,878 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
+161,924 obstruction shapes cover M1 to M7, and all 907 reserved M6 tracks and
 all 1,356 reserved M7 tracks are open.
 
 The SDC of each corner holds 1,190 commands, all of SDC, and reads with no
-warning [VS]. The single SDC of S6 held 1,206 [VC]. The following table gives
-the worst slacks that each gives on the view netlist and SPEF at its corner,
-and the largest difference from the func and scan SDC over every path group
-and port group, in ps. Every slack of the SDC of each corner equals the func
-figure to 0.01 ps [VS].
+warning. The following table gives the worst slacks that each gives on the
+view netlist and SPEF at its corner, and the largest difference from the func
+and scan SDC over every path group and port group, in ps [VC].
 
-======  =======  ===========  ==========  ============  ===========  ====================
-corner  run      clk setup    clk hold    pclk setup    pclk hold    largest difference
-======  =======  ===========  ==========  ============  ===========  ====================
-ss      VS       6.75         21.09       4,846.48      39.26        0.00
-tt      VS       105.33       18.94       5,211.37      23.32        0.00
-ff      VS       145.56       12.21       5,412.15      14.50        0.00
-======  =======  ===========  ==========  ============  ===========  ====================
-
-The single SDC of S6, kept in release 1.1, gave the following [VC].
-
-======  ===========  ==========  ============  ===========  ================================================
-corner  clk setup    clk hold    pclk setup    pclk hold    largest difference from func
-======  ===========  ==========  ============  ===========  ================================================
-ss      6.75         23.37       4,846.45      39.26        +7.32 (setup, scan ports)
-tt      104.63       18.63       5,211.42      23.32        -0.70 (clk setup, detector, height, record ports)
-ff      146.28       12.39       5,412.05      14.50        +0.72 (clk setup, detector, height, record ports)
-======  ===========  ==========  ============  ===========  ================================================
-
-The differences lie at the ports. They come from the reference registers of
-section 4.3 (u_sequencer.cfg_a[189] for clk, u_apb_regs.captured_solve_time[19]
-for pclk), where the func SDC picks a register of its own at each corner. At
-tt and ff every difference lies within 0.72 ps. At ss nine items exceed the
-limit of 2 ps. These are setup of the scan ports by 7.32 ps, and by 2.23 to
-2.64 ps the setup and hold of the detector, height and record ports, the hold
-of the scan ports and the clk hold group. The view SDC reads better on each
-of them except the hold of the record ports. The worst clk setup slack at ss
-equals the func figure, and the pclk figures lie within 0.03 ps of it. At
-ss the single SDC's reference registers have the mid arrival of the func
-mode's own within 0.02 ps, but a 2.3 ps narrower spread between early and
-late arrival, and for scan_out[22] they share 5.04 ps more clock
-reconvergence pessimism with the launching register (run record Falling
-det_valid hold arc, section 5.1).
+======  ===========  ==========  ============  ===========  ====================
+corner  clk setup    clk hold    pclk setup    pclk hold    largest difference
+======  ===========  ==========  ============  ===========  ====================
+ss      0.47         31.08       4,227.30      39.37        0.00
+tt      109.15       18.74       4,791.45      22.65        0.00
+ff      154.88       12.40       5,103.27      14.42        0.00
+======  ===========  ==========  ============  ===========  ====================
 
 The view netlist is the flow's netlist, and the routed equivalence proved it
-with scan_out taken off (verdict EQUIVALENT, exit 0). The view GDS is the GDS
-that the sign-off configuration names. The following table gives both from
-the MANIFEST of the views, which names commit 3d37955.
+with scan_out taken off (verdict EQUIVALENT, exit 0) [S10]. The view GDS is
+the GDS that the sign-off configuration names. The following table gives the
+checksums of the MANIFEST of the views, which names commit df7e3bd.
 
-===============  ================================================================
-file             sha256
-===============  ================================================================
-culebra_tru.v    6756fbddb2f1fbece8980561e00c84dbd5160be3ba6af454147d23b19093199b
-culebra_tru.gds  e41acabd5125e4407b84f1854a5f24514b2ea1f034e6ead093e028713e257f30
-===============  ================================================================
+===================  ================================================================
+file                 sha256
+===================  ================================================================
+culebra_tru.lef      be7fdfd671b09b315495475be04503b5512394230b4283391a35575fb0d28110
+culebra_tru_ss.lib   5041d34062b0c624d2ef920a1905d97b64cd9a0e7e2ff6f70818e761998afb92
+culebra_tru_tt.lib   05a4a3573513571eed3d70f16731cb599dafc19739ef62b2ebc4c715fe0a5df1
+culebra_tru_ff.lib   7abcd92daa58077bd9931183f009e61fd3f3a7fc57c1ff5684e2ebb8d0ddab75
+culebra_tru_ss.spef  90236e36ebe17de87ac51ca9f27bf6482a65b56d1296f9d6c694958778f32e6b
+culebra_tru_tt.spef  9c6c9bf1b163217d1ebe2ce278b44cc5daad1c308162d6fa263ade69acf23ebf
+culebra_tru_ff.spef  2513bc7d22c68d69e2a58c0f341200d26f4bfacc10d7343c2ce1ceea20ce685d
+culebra_tru_ss.sdc   b6900ff859d3576ffc78b1b4b35f6b8afacae2f8a07192572953904efa95366f
+culebra_tru_tt.sdc   fefd596b2a51086fa7638373297c28871fb7ac5cb75189d20e16790e16de00c0
+culebra_tru_ff.sdc   879d34462f2ddfb524075f4af87ac875a29e122c3e2251856dc667b349500fec
+culebra_tru.v        9adb67fc69c28e2b78aa19ecc63a8dbd434494615f1a385764cd80ffc946f52f
+culebra_tru.gds      a7d57c888ab9257a8cc8aa58bab4bfcd3f02877bec863a4e9e7740898d437727
+===================  ================================================================
 
-4.6 Views of release 1.2
-------------------------
+4.6 Engineering changes
+-----------------------
 
-Release 1.2 hands over the layout of the det_valid engineering change
-(specification, section 15.2): input B of the AND2 _157581_ in front of the
-port register port_valid moves from det_valid AND NOT rst to NOT rst, and
-the two nets whose pins changed are routed again. No cell, pin, clock tree
-shape or supply shape moved, so sections 5 to 11 hold for it unchanged. Its
-views are written by ``make eco_handoff`` into build/culebra_tru_eco/views,
-with a MANIFEST of their own, and the views of sections 4.1 to 4.5 stay
-those of release 1.1. The figures of this section come from the build of
-the change on this machine [EC] (run record "det_valid engineering change",
-sections 3 and 4), whose change database, netlist, GDS and views have the
-checksums of the change in the clean ``make signoff`` of that record,
-section 5.
-
-``make views_check`` passes on the views of the change at every corner: the
-Liberty check, the abstract, the SDC of each corner and the files. The
-following table gives the det_valid arcs of the views of the change against
-the block, in ps. Each agrees within 0.01 ps.
-
-======  ===========  ========  ========
-corner  arc          view      block
-======  ===========  ========  ========
-ss      setup, rise  -1.68     -1.678
-ss      setup, fall  11.69     11.689
-ss      hold, rise   184.88    184.880
-ss      hold, fall   185.48    185.476
-tt      setup, rise  -14.20    -14.203
-tt      setup, fall  -5.86     -5.860
-tt      hold, rise   148.64    148.639
-tt      hold, fall   150.55    150.553
-ff      setup, rise  -20.72    -20.721
-ff      setup, fall  -12.59    -12.587
-ff      hold, rise   128.20    128.202
-ff      hold, fall   132.79    132.789
-======  ===========  ========  ========
-
-The det_valid hold arcs fall by 11 to 50 ps from those of release 1.1
-(235.13 to 185.48 ps for the falling hold arc at ss, 157.39 to 132.79 ps at
-ff), since the earliest det_valid path into port_valid now runs through the
-two hold buffers of det_valid. A top that budgeted det_valid against the
-views of release 1.1 holds against these with more margin. The following
-table gives the largest difference of any arc of each group of ports between
-view and block, in ps.
-
-=========  =====  =====  =====  ===============================
-group      ss     tt     ff     largest of the three
-=========  =====  =====  =====  ===============================
-detector   0.85   0.50   0.58   det_ready late, fall (ss)
-heights    0.85   0.41   0.54   hgt_tdata[126] late, rise (ss)
-records    0.66   0.41   0.48   att_data[63] late, fall (ss)
-apb        0.78   0.65   0.42   apb_prdata[10] late, fall (ss)
-scan       1.10   0.53   0.60   scan_out[2] late, fall (ss)
-=========  =====  =====  =====  ===============================
-
-The SDC of each corner gives every worst slack of the func SDC to 0.01 ps,
-with the figures of the table of section 4.5 [EC]. The abstract keeps the
-pins, size and reserved tracks of release 1.1; it holds 156,880 obstruction
-shapes, two more than release 1.1, from the two rerouted nets. The following
-table gives the checksums of the MANIFEST of the change's views.
-
-==================  ================================================================
-file                sha256
-==================  ================================================================
-culebra_tru.lef     0805eb6e2782619ec25beb9935462815201f2ef3e0747080564ee81666e12622
-culebra_tru_ss.lib  7bdb12dd39b0a4ba515e05e8f6edeb28e50d7798376eb150ee10fa1dbe5d0347
-culebra_tru_tt.lib  66e89670abb3925046156c50b8aaf7f90a2be4c89a2ed9a8391a98bbfc468326
-culebra_tru_ff.lib  96038498e0342e7300dca8ec566ba990dd9828ceddcb14a06756398637f6cc97
-culebra_tru_ss.sdc  ed620640e4319c7f44d929325e3be6d1613e6a9328f377dea4de7614993aa019
-culebra_tru_tt.sdc  23ab9bac9bad73ff0ac42981f9bd2c51641b7b4fe41fb736fd80ade4fc432a2c
-culebra_tru_ff.sdc  c9644a7ebc02ed79bcb6df0d97c3609a732733061b5f5110646781121f574e99
-culebra_tru.v       ac7ad60a7b8778ed127a9c57036cec2fc3ac50a8118a539969f124acb390c0b8
-culebra_tru.gds     721bce00c6d4ad785e2342a6d14c3583f184d0eaf6e1686db01d0b3aeb472c26
-==================  ================================================================
+Release 1.3 carries no engineering change. The det_valid change of release
+1.2 (specification, section 15.2) is not needed, because every det_valid arc
+of the views of this layout agrees with the block within 0.01 ps at SS, TT
+and FF [VC], and every other arc within the limit of the view check. The views
+are therefore written from the final database of the flow. The change's stage and
+sign-off configuration (flow/eco_det_valid.tcl, signoff/culebra_tru_eco.toml)
+stay in the repository and run at commit 7b948a4.
 
 5. Placement
 ============
@@ -505,13 +377,13 @@ analysed.
 5.2 Edges
 ---------
 
-The margin between the outline and the core holds no cell. On the layout of
-S6 the pin wires run in it on M2 to M7 up to the outline (``make
-edge_clearance`` on the final layout of S6). The nearest wires and vias of
-other nets lie 0.80 um from the outline on M2 and M3, 0.86 um on M6 and M7
-and 0.96 um on M4 and M5, and the supply straps on M8 and M9 end at least
-1.9 um inside it. The abstract obstructs all of them, so the
-chip's router keeps the spacing of each layer to them outside the outline.
+The margin between the outline and the core holds no cell. The pin wires
+run in it on M2 to M7 up to the outline. The nearest wires and vias of other
+nets lie 1.08 um from the outline on M5, 1.09 um on M6, 1.20 um on M4,
+1.40 um on M3, 1.86 um on M7 and 1.96 um on M2, and the supply straps on M8
+and M9 end at least 1.9 um inside it [RC]. The abstract obstructs all of
+them, so the chip's router keeps the spacing of each layer to them outside
+the outline.
 Over the outline the chip may draw nothing on M1 to M9 except bus wires on the
 reserved tracks of section 5.3 and the bump connections to the M9 straps of
 section 9.1. The block was timed without any chip wire over it.
@@ -534,9 +406,9 @@ M7     vertical    x = 0.016 + 0.256 k  1,356   every fourth kit track from the
 A chip wire of the minimum width (0.032 um) may run on any of these tracks.
 No shape of the block comes nearer to such a wire than the minimum spacing of
 its layer (0.032 um, or 0.072 um for a block shape wider than 0.032 um). The
-reserved-track check of ``make check_rules``, run on the final layout of S6,
-finds none of the 7,443,945 shapes on M6 and M7 nearer (specification,
-section 13.4), and the abstract leaves the tracks open (section 4.2).
+reserved-track check of ``make check_rules`` finds none of the 7,416,116
+shapes on M6 and M7 nearer [RC] (specification, section 13.4), and the
+abstract leaves the tracks open (section 4.2).
 
 6. Pins
 =======
@@ -565,7 +437,7 @@ centres along the edge, y on the west and east edges and x on the north and
 south edges. ``make pin_table``
 (scripts/pin_table.tcl) writes the table from the final database and the func
 constraints as sign-off reads them, and its log names any pin that lies off
-the track grid of its layer. On the layout of S6 none does [GT].
+the track grid of its layer. None does [GT].
 
 .. include:: integration/pin_table.rst
 
@@ -580,7 +452,7 @@ tracks whose index k, counted from 0 at the lower or left edge, has k mod 5 =
 tracks of section 5.3 (specification, section 10.2), so the top need do
 nothing about them.
 
-Sign-off [S6] takes the arrival at every register clock pin, macros and clock
+Sign-off [S10] takes the arrival at every register clock pin, macros and clock
 gates left out, midway between its early and late values. It gives their
 mean, the earliest and the latest, and the skew between these two. The clock
 check [CC] takes the late arrival, with the 5% derate, at every flop and macro
@@ -590,23 +462,23 @@ The following table gives both at each corner, in ps.
 
 =====  ======  =========  =========  =========  =========  ===========  =========
 clock  corner  mean       earliest   latest     skew       latest [CC]  skew [CC]
-               [S6]       [S6]       [S6]       [S6]
+               [S10]      [S10]      [S10]      [S10]
 =====  ======  =========  =========  =========  =========  ===========  =========
-clk    SS      308.6      295.2      327.1      31.9       349.3        40.1
-clk    TT      233.4      222.9      252.6      29.7       --           --
-clk    FF      191.4      179.2      210.8      31.5       221.4        31.8
-pclk   SS      158.8      146.1      160.1      14.0       168.8        18.6
-pclk   TT      119.9      109.3      121.1      11.9       --           --
-pclk   FF      98.7       88.9       100.0      11.1       105.0        14.6
+clk    SS      310.5      299.9      326.3      26.3       341.1        44.5
+clk    TT      235.4      222.9      249.6      26.8       --           --
+clk    FF      193.4      179.6      208.2      28.6       216.3        31.3
+pclk   SS      176.3      170.8      179.9      9.0        190.7        13.3
+pclk   TT      136.5      131.7      140.3      8.6        --           --
+pclk   FF      114.1      109.3      118.6      9.3        123.9        11.6
 =====  ======  =========  =========  =========  =========  ===========  =========
 
 The mean arrival is the reference of every port budget and the delay that the
-chip's tree sees behind each clock pin. The 370 clk registers at which a port
-path starts or ends lie within 11.3 ps (SS), 10.6 ps (TT) and 10.5 ps (FF) of
-the mean clk arrival, and the worst clock slew at a register is 31.3 ps at TT
-[S6]. The four earliest pclk arrivals are the flops of the synchronizers
-u_presetn_sync and u_clk_reset_sync, 7.7 to 12.7 ps ahead of the mean at SS.
-The other pclk registers lie within 2.2 ps of each other.
+chip's tree sees behind each clock pin. The 369 clk registers at which a port
+path starts or ends lie within 15.8 ps (SS), 13.8 ps (TT) and 13.3 ps (FF) of
+the mean clk arrival, and the worst clock slew at a register is 30.8 ps at TT
+[S10]. The earliest pclk arrivals are the two flops of u_presetn_sync, 5.4 ps
+ahead of the mean at SS, and the latest lie in u_apb_regs.commit_set, 3.6 ps
+behind it [S10].
 
 pclk is asynchronous to clk in func mode. Every path between the two is
 bounded to 714 ps without clock latency, so the chip needs no phase relation
@@ -620,7 +492,7 @@ rst_n resets the clk domain and presetn the pclk domain. Both are active low,
 asserted asynchronously and released through two-stage synchronizers inside
 the block, so the chip can drive them from any source without synchronizing
 them. Their paths are bounded to 714 ps without clock latency. The worst
-recovery slack is 228.3 ps at SS, at the clk synchronizer behind rst_n [S6].
+recovery slack is 384.9 ps at SS, at the clk synchronizer behind rst_n [S10].
 
 Each reset must be held for the minimum length in the following table with
 its own clock running, because the synchronous resets behind its synchronizer
@@ -683,17 +555,17 @@ allows, and the grid is sized for it (specification, section 12.3).
 -------------------------
 
 The following table gives the power on the testbench's sustained workload
-(four tiles, 322,908 clk cycles at 714 ps), in mW.
+(four tiles, 322,964 clk cycles at 714 ps [S10]), in mW.
 
-===============================  =======  =======  =======  =======
-figure                           SS [PC]  TT [S6]  TT [PC]  FF [PC]
-===============================  =======  =======  =======  =======
-total (est.)                     262.4    270.3    271.1    288.5
-macros (est.)                    212.8    212.8    212.8    212.8
-clock tree                       12.6     15.6     16.0     21.1
-leakage (est.)                   6.26     4.32     4.32     4.19
-leakage of the macros (est.)     4.00     4.00     4.00     4.00
-===============================  =======  =======  =======  =======
+===============================  =======  ========  =======  =======
+figure                           SS [PC]  TT [S10]  TT [PC]  FF [PC]
+===============================  =======  ========  =======  =======
+total (est.)                     261.7    270.3     271.0    288.4
+macros (est.)                    212.85   212.79    212.85   212.85
+clock tree                       12.7     15.8      16.1     21.2
+leakage (est.)                   5.79     4.24      4.24     4.14
+leakage of the macros (est.)     4.00     4.00      4.00     4.00
+===============================  =======  ========  =======  =======
 
 Each macro counts its Liberty power plus the 3 mW (256x128) or 1.5 mW
 (128x64) that the limits add for an active macro, 91.5 mW in all, so every
@@ -701,28 +573,28 @@ total rests on the abstract model. The macro views exist at the typical corner
 only, which is why the macro rows are the same at every corner. The clock
 tree row holds the clock buffers and clock gates, and the clock pins of the
 flops count with the flops. The activity comes from a simulation without cell
-delays, so glitch power is left out [S6].
+delays, so glitch power is left out [S10].
 
 Sign-off reports power at TT only. The SS and FF columns come from
 scripts/power_corner.tcl, run as ``make power_corner POWER_CORNER=ss`` (and
-tt, ff) with POWER_ACTIVITY set to the activity file of S6 and POWER_DB to
+tt, ff) with POWER_ACTIVITY set to the activity file of S10 and POWER_DB to
 the final database of the same layout. It loads that corner's libraries
-alone, extracts the parasitics and reads the activity of every pin (519,430 of
-519,430 annotated, as in sign-off). At TT it gives 0.3% more than sign-off
+alone, extracts the parasitics and reads the activity of every pin (525,668 of
+525,668 annotated, as in sign-off). At TT it gives 0.3% more than sign-off
 with its own extraction, and the same leakage.
 
 9.3 Static drop
 ---------------
 
 The following table gives the worst static drop of the block's grid at 0.70 V,
-with the TT power of the workload and the feed points of section 9.1 [S6]. The
+with the TT power of the workload and the feed points of section 9.1 [S10]. The
 rest of the 3% on each rail is what the chip's grid and bumps may add.
 
 =====  ===============  ===================  ==============  ================
 rail   drop (est.)      worst point          position (um)   left to the chip
 =====  ===============  ===================  ==============  ================
-VDD    18.0 mV (2.57%)  clkbuf_leaf_260_clk  (118.4, 204.4)  3.0 mV (0.43%)
-VSS    17.2 mV (2.45%)  clkbuf_6_0__f_clk    (28.6, 225.2)   3.8 mV (0.55%)
+VDD    14.7 mV (2.10%)  clkbuf_leaf_127_clk  (208.3, 218.4)  6.3 mV (0.90%)
+VSS    17.0 mV (2.43%)  clkbuf_leaf_134_clk  (290.0, 85.9)   4.0 mV (0.57%)
 =====  ===============  ===================  ==============  ================
 
 Both drops rest on the macro power of section 9.2. Feed points other than
@@ -736,39 +608,40 @@ south edge. Shift runs with scan_mode and scan_en at 1, and with clk and pclk
 driven in phase from one 100 MHz tester clock. Every port then has a budget of
 3.0 ns each way against the mean arrival of its clock.
 
-The following table gives the timing of the shift mode [S6].
+The following table gives the timing of the shift mode [S10].
 
-=========================  =========  =========  =========
+=========================  =========  =========  ===============
 figure                     SS         TT         FF
-=========================  =========  =========  =========
-setup slack                457.2 ps   543.2 ps   591.2 ps
-hold slack                 22.9 ps    18.8 ps    11.9 ps
-setup slack at scan_out    6.54 ns    6.66 ns    6.73 ns
-recovery slack of rst_n    228.3 ps   386.2 ps   473.4 ps
-=========================  =========  =========  =========
+=========================  =========  =========  ===============
+setup slack                529.4 ps   588.8 ps   621.6 ps
+hold slack                 30.4 ps    17.8 ps    10.2 ps (est.)
+setup slack at scan_out    6.53 ns    6.68 ns    6.75 ns
+recovery slack of rst_n    384.9 ps   494.4 ps   550.5 ps
+=========================  =========  =========  ===============
 
-The worst hold at SS is the first step of chain 9, from scan_in[9] to the SI
-pin of u_solver.g_lane[3].u_lane.stage1_height[2][0]. At TT it is a chain
-step, from u_solver.g_lane[3].neighbour_valid to the SI pin of
-u_solver.g_lane[3].coarse_half[4]. At FF it is a data path of the solver,
-from u_solver.g_lane[3].u_lane.result[123] to
-u_solver.u_fine_bank[3].wdata_q[123]. The worst setup is a configuration
-crossing (u_apb_regs.held_config[218] to u_cdc.live_config[218]), which keeps
-its bound of 714 ps in shift mode.
+The worst hold at SS and TT is a chain step, from
+u_hgt_out.hgt_tdata[35] to the SI pin of u_hgt_out.fifo_data[2][97]. At FF
+it is a write data path into an SRAM, from
+u_rhs_buffers.u_rhs_b_bank[0].wdata_q[99] to wd_in[99] of
+u_rhs_buffers.u_rhs_b_bank[0].u_macro, so it rests on the macro's typical
+model. The worst setup is a configuration crossing
+(u_apb_regs.held_config[165] to u_cdc.live_config[165]), which keeps its bound
+of 714 ps in shift mode.
 
 The following table gives the chains as ``make scan_table``
 (scripts/scan_table.tcl) traces them on the final database, from each
 scan_out back to its scan_in. The length counts the scan flops, and the
-buffers are the port buffers and those that repair put on the shift path.
-Each scan flop shifts through its QN output and inverts the bit, so the
-polarity gives the bit at scan_out against the bit shifted into scan_in. It
-is inverted on a chain of odd length and true on one of even length.
+buffers and inverters are the port buffers and those that repair put on the
+shift path. Each scan flop shifts through its QN output and inverts the bit,
+so the polarity gives the bit at scan_out against the bit shifted into
+scan_in. Every chain holds an even number of inverters, so the polarity is
+inverted on a chain of odd length and true on one of even length.
 
 .. include:: integration/scan_table.rst
 
-Chain 16 holds clk flops first and pclk flops last, with the lockup latch
-scan_lockup_16 (DLLx1) between them. The latch is clocked from the CLK net of
-the last clk flop and is transparent while that clock is low. Each bit thus
+Chain 16 holds 292 clk flops first and the 823 pclk flops last, with the
+lockup latch scan_lockup_16 (DLLx1) between them. The latch is clocked from
+the CLK net of the last clk flop and is transparent while that clock is low. Each bit thus
 reaches the latch output in the low phase and stays there through the next
 rising edge, at which the first pclk flop takes it. The shift mode times this
 passage as an ordinary path.
