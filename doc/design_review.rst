@@ -75,7 +75,7 @@ The following table lists the findings of the first review.
      - serious
      - Ready and valid outputs stay high until the first edge after rst_n falls.
      - Each is ANDed after its flop with the asynchronously asserting synchronizer output.
-     - Bench run reset_clk drops rst_n between edges during transfers on every port: passes.
+     - Bench run reset_clk drops rst_n between edges during transfers on every port: passes. Every bench run checks apb_pready low while presetn is low and through the second pclk edge after it rises, and reset_apb starts writes and reads while presetn is low and in the pclk cycle in which it rises, each read back: passes, and failed before 8987f5c, when apb_pready was tied high and such accesses completed and were dropped.
    * - DR-11
      - serious
      - Channels of 10 um do not fit at the plan's area.
@@ -133,7 +133,7 @@ The following table lists them.
      - serious
      - Six APB writes set one calibration, so a tile that starts between two of them runs on a mixed set.
      - Shadow registers, and a COMMIT register that copies the whole set to the held registers and sends the toggle.
-     - Bench run config writes the next tile's registers one by one while the current tile streams, so each tile meets a half-written shadow set, and commits them after its last beat: passes. Unit bench of the register block.
+     - Bench run config writes the next tile's registers one by one while the current tile streams, so each tile meets a half-written shadow set, and commits them after its last beat: passes. Bench run reset_clk also commits with the setup phase ending on each of the pclk edges 1 to 5 after an rst_n release, writes BOX on the next access, and checks the tile against the committed set, and runs two COMMITs at the least spacing with a BOX write after each; reset_apb does the same after presetn: both pass, and failed on the register block before 8987f5c, whose held-back COMMIT copied the later write. Mutant 98 of the sign-off draw (drain guard) is proved equivalent (``make mutant_98_equivalent``). Unit bench of the register block, which checks the held set against the shadow set of the last COMMIT.
    * - SR-2
      - serious
      - After rst_n alone, det_ready rises before the fresh toggle arrives, so a tile runs on reset-value calibration.
@@ -231,27 +231,25 @@ fixed.
 
 * The reconstruction error at the defaults is set by integer heights (section
   4.7 of the specification), about 0.7% of a plane's span.
-* Two mutants survive in the sign-off draw: a stuck request on RHS bank A7
-  and on coarse bank 1. Each only adds reads whose data no unit takes, so no
-  port can show it, and the sign-off testbench may not look inside the
-  design. The project's access runs count the accesses of every bank and
-  kill both.
-* The cell count (111,297 synthesized, 129,903 routed at 3d37955) is above the planned
+* Three mutants survive in the sign-off draw: a stuck request on RHS bank A7
+  and on coarse bank 1, and mutant 98 of the sequencer's drain guard. The
+  first two only add reads whose data no unit takes, so no port can show
+  them, and the sign-off testbench may not look inside the design. The
+  project's access runs count the accesses of every bank and kill both.
+  Mutant 98 is equivalent, and ``make mutant_98_equivalent`` proves it.
+* The cell count (112,848 synthesized, 132,263 routed at df7e3bd) is above the planned
   80,000 and near the size that one sign-off run fits on this machine.
 * Only the front end, builder, height stream and attribute extractor have unit
   clock gates; the sequencer and crossing logic run on the free clock.
-* The falling det_valid hold arc of the timing views asks more hold than the
-  block's own timing at every corner (on the views of 3d37955: 12.5 ps at SS,
-  9.0 at TT, 6.9 at FF; 3.8 and 5.3 ps at FF and TT on 0d223c3), because the
-  timing model writer times the two det_valid inputs of one AND2 as switching
-  together (run record timing-view-arc, section 4). The top then spends hold
-  margin on that input that the block does not need. At SS the det_valid
-  setup_rise arc also differed from the block. The det_valid change of
-  release 1.2 (specification, section 15.2) takes det_valid off one input of
-  that AND2; on its views every det_valid arc agrees with the block within
-  0.01 ps at SS, TT and FF (run record "det_valid engineering change",
-  section 3). The views of the release 1.1 database, which make signoff still
-  builds and checks, keep the miss.
+* The timing model writer times two inputs of one gate that carry one signal
+  as switching together (run record timing-view-arc, section 4). On the
+  views of release 1.1 this put the falling det_valid hold arc above the
+  block at every corner (12.5 ps at SS, 9.0 at TT, 6.9 at FF on 3d37955),
+  and release 1.2 changed one gate for it (specification, section 15.2). On
+  the views of release 1.3 every arc agrees with the block within the view
+  check's bounds without a change (largest difference 0.90 ps, specification
+  section 15.3), but another layout can meet it again. ``make views_check``
+  shows it.
 * The drawn trunk follows the tree builder's buffers. The plan's spine along
   the street with buffers placed by script was not built, and the drawn wire
   is 1.59 times the nets' half perimeter (run record clock-trunk).

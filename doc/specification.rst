@@ -1708,9 +1708,16 @@ applies the change. The change writes its own database, DEF, netlist, GDS and
 hand-off views into build/culebra_tru_eco, and it is signed off under its own
 configuration, signoff/culebra_tru_eco.toml, with the limits of the block and a
 frozen table whose start is the final DEF of the release, which the stage
-that writes the final database writes beside it. A change that
-needs an RTL or test edit carries it as a patch in eco/, which make applies to
-a copy. The change of section 15.2 needs none.
+that writes the final database writes beside it.
+
+Release 1.2 carried one such change, on det_valid (section 15.2). Release 1.3
+changes the RTL of the register block (run record "RTL freeze", section 3),
+so its layout is built anew from the RTL by the stages of sections 11 to 14
+and carries no change. The views of that layout agree with the block on every
+arc (section 15.3), so the det_valid change is not needed. Its stage
+(flow/eco_det_valid.tcl with flow/eco_det_valid.mk), its configuration and
+its net comparison stay in the tree and run at commit 7b948a4. make no longer
+builds them.
 
 15.1 Port reconvergence
 -----------------------
@@ -1725,110 +1732,58 @@ latest and earliest of those inputs. An input without a timed path from the
 port fails the report.
 
 The following table gives the ports with listed cells on the final database of
-release 1.1 (run record "det_valid engineering change", section 1).
+release 1.3 (run record "APB registers and release 1.3").
 
 =====================================  ==========  =======  ===========  ===========
 port                                   cone cells  listed   SS spread    FF spread
 =====================================  ==========  =======  ===========  ===========
-apb_paddr[11:0]                        1301-1307   656-659  390.7-400.6  147.1 ps
-apb_psel, apb_penable, apb_pwrite      1211-1217   587-603  400.6 ps     147.1 ps
-apb_pwdata[0]                          541         249      400.6 ps     150.6 ps
-att_ready                              66          19       50.7 ps      18.3 ps
-det_last                               61          3        23.4 ps      5.0 ps
-det_valid                              65          20       76.1 ps      32.6 ps
-hgt_tready                             373         163      56.6 ps      22.1 ps
+apb_paddr[11:0]                        2327-2331   909-910  555.0-591.3  262.8-280.6
+apb_psel, apb_penable, apb_pwrite      2209-2214   829-846  591.3 ps     267.3-277.4
+apb_pwdata[0]                          1545        502      591.3 ps     264.2 ps
+att_ready                              67          19       45.9 ps      16.4 ps
+det_last                               61          3        21.0 ps      7.9 ps
+det_valid                              66          18       48.2 ps      24.1 ps
+hgt_tready                             367         159      56.2 ps      24.2 ps
 =====================================  ==========  =======  ===========  ===========
 
 No other input port reaches a cell on two inputs before its first register.
+The APB cones include the stored COMMIT set, which every write data and
+address bit reaches through the shadow registers' decode.
 
 15.2 det_valid into port_valid
 ------------------------------
 
-The front end forms accept, det_valid AND det_ready, in AND2 _126568_, behind
-the two hold buffers of det_valid. For det_valid_q it forms det_valid AND NOT
-rst in AND2 _157571_. Synthesis shared that second gate with the port register
-port_valid, whose next state is accept AND NOT rst, so AND2 _157581_ in front
-of port_valid read det_valid on both inputs, by two branches of the input
-buffer. The timing model writer times two inputs that carry one signal as
-switching together, which put the det_valid hold arc of the Liberty views above
-the block at every corner.
+On the final database of release 1.1, synthesis had shared the gate that
+forms det_valid AND NOT rst for det_valid_q with the port register
+port_valid, so AND2 _157581_ in front of port_valid read det_valid on both
+inputs. The timing model writer times two inputs that carry one signal as
+switching together, which put the det_valid hold arc of the Liberty views
+above the block at every corner. The change of release 1.2 moved input B of
+_157581_ to NOT rst, so that the cell computed the same function with
+det_valid on one input (run record "det_valid engineering change").
 
-The change uses the cofactor det_valid AND f(det_valid, x) = det_valid AND f(1,
-x). Input B of _157581_ leaves the output of _157571_ and takes NOT rst
-(net11865) directly, so the cell computes det_valid AND det_ready AND NOT rst as
-before, with det_valid on input A alone. The following table gives the edit.
+The layout of release 1.3 is placed and timed anew, and its det_valid arcs
+lie within the view check's bounds at every corner without a change (section
+15.3).
 
-==============  =====  ==================================  ==============================
-cell            pin    net of release 1.1                  net after the change
-==============  =====  ==================================  ==============================
-_157581_ AND2   A      _034902_ (accept)                   _034902_ (accept), unchanged
-_157581_ AND2   B      _066598_ (det_valid AND NOT rst)    net11865 (NOT rst)
-==============  =====  ==================================  ==============================
+15.3 View arcs of the listed ports
+----------------------------------
 
-flow/eco_det_valid.tcl finds the cell by query in the cone of det_valid: the
-only AND2 with both inputs in the cone, each driven by an AND2 that has one
-input in the cone. It cuts the branch that arrives earlier at FF, which is B
-(206.0 ps from the port against 238.6 ps on A). The earliest det_valid arrival
-at port_valid therefore moves onto the branch through the hold buffers. The
-latest does not move, since A is also the later branch at SS (784.2 against
-708.2 ps). The script stops if it finds no such cell, or more than one.
-
-No cell is added, removed, resized or moved, so placement, fill, the clock
-tree and the drawn trunks are those of the release. Only the net that loses
-the pin (_066598_) and the net that gains it (net11865) lose their wires and
-are routed again. ``make eco_nets`` compares the DEF of the change with that of
-the release and fails if any other net, supply shape, cell or pin differs.
-
-Reset and scan are unchanged through the cone. port_valid is still cleared by
-rst through input B, and det_valid_q still by _157571_. The scan chains, their
-order and the SE and SI connections are those of the release, and in shift
-scan_en selects SI at every flop of the cone as before.
-
-With det_valid on one input of _157581_, each det_valid arc of the Liberty
-views is expected to equal the block within the tolerance of the view check.
-The other 19 listed cells of det_valid lie behind _126568_ and read accept in
-both polarities: accept itself (_034902_) and NOT accept and its inverse
-(_034903_, _066637_, _066638_). They form the two-way choices of the pixel
-counter, tile_open, tile_owner, fill_wait, det_ready and tile_start, in which a
-select reaches one AND term directly and the other inverted. They are left as
-they are. In eight counter cells synthesis put _066638_ on two inputs of one
-AND term, which changes nothing in the function.
-
-15.3 Other listed ports
------------------------
-
-The other listed ports are left unchanged, because their Liberty arcs agree
-with the block. APB inputs are timed on pclk with 4.0 ns budgets and reach the
+The listed ports need no change, because their Liberty arcs agree with the
+block. APB inputs are timed on pclk with 4.0 ns budgets and reach the
 register decode and the read multiplexer in both polarities. att_ready and
-hgt_tready are the stall inputs of the two output streams, and det_last reaches
-the close and early terms of the tile tracking. The following table gives the
-largest difference of any arc of each group of ports between the views of the
-change and its routed database (``make eco_targets ECO_TARGETS=views_check_lib``,
-run record "det_valid engineering change", version 1). The check allows 2% or
-3 ps.
+hgt_tready are the stall inputs of the two output streams, and det_last and
+det_valid reach the close, accept and early terms of the tile tracking. The
+following table gives the largest difference of any arc of each group of
+ports between the views of release 1.3 and its routed database (``make
+views_check``, run record "APB registers and release 1.3"). The check allows
+2% or 3 ps.
 
-=================  ======================  ==========  ==========  ==========
-group              listed ports            SS          TT          FF
-=================  ======================  ==========  ==========  ==========
-detector           det_valid, det_last     0.85 ps     0.50 ps     0.58 ps
-heights            hgt_tready              0.85 ps     0.41 ps     0.54 ps
-records            att_ready               0.66 ps     0.41 ps     0.48 ps
-apb                APB inputs              0.78 ps     0.65 ps     0.42 ps
-=================  ======================  ==========  ==========  ==========
-
-15.4 Sign-off of the change
----------------------------
-
-The frozen table of signoff/culebra_tru_eco.toml keeps ports, pins, pin order,
-outline, clock tree and placement against the final DEF of release 1.1 (the
-sign-off command's reader refuses the schema of the final database; tools'
-notes, section 7), with nothing under except, since the change alters no cell. Its goals are the
-figures of section 15.2: no cell added, removed, resized or moved, and two nets
-routed again. The synthesized netlist of the release stays the reference of
-equivalence, because the function does not change. ``make eco_checks`` runs the
-project's own checks on the change's database: the net comparison, the three
-rule checks, the clock check, the Vt share, the scan shift simulation, the
-equivalence of the change's netlist with the RTL, the four-state reset run on
-that netlist and the view checks. ``make signoff`` builds the release's
-database and the change, and signs off first the release's database and then
-the change, each under its own configuration and with the own checks.
+=================  =========================  ==========  ==========  ==========
+group              listed ports               SS          TT          FF
+=================  =========================  ==========  ==========  ==========
+detector           det_valid, det_last        0.62 ps     0.20 ps     0.25 ps
+heights            hgt_tready                 0.53 ps     0.35 ps     0.40 ps
+records            att_ready                  0.90 ps     0.41 ps     0.49 ps
+apb                APB inputs                 0.78 ps     0.52 ps     0.48 ps
+=================  =========================  ==========  ==========  ==========

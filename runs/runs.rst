@@ -41,6 +41,8 @@ det-valid-eco      97a2aca  ECO        +6.8             0       +12 FF   0      
 det-valid-eco      3f854a8  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
 det-valid-eco      7b948a4  release    +15.1            0       +12 FF   0         0        19,989.1       129,903
 ninth-signoff      a75d986  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
+apb-registers      df7e3bd  drt        +0.5             0       +12 FF   0         0        --             132,262
+apb-registers      df7e3bd  sign-off   +12.5            0       +10 FF   0         0        20,123.3       132,263
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
@@ -54,3 +56,7 @@ on the build of this machine (ECO, flow figures), its eighth whole sign-off
 run and its release run. The ninth-signoff row is the ninth whole run, in
 which the sign-off command passed on both the release database and the
 change, recorded in section 5 of the det_valid change record.
+
+The apb-registers rows are the layout of release 1.3, built anew from the
+mended register block, with the flow's own figures after detailed routing
+and those of its tenth whole sign-off run.
