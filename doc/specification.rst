@@ -1216,14 +1216,15 @@ east edge, and passes only if the check fails.
 11.7 Size
 ---------
 
-At LANES = 4 the block holds about 111,000 synthesized cells and 129,000
-routed cells, besides its 31 macros. The requirements estimated 80,000
-instances, which was low on two counts. The solver alone takes 60,449
-synthesized cells (54% of the netlist), 29,545 of them in its four lanes, and
-the layout adds 17% to the synthesized count, most of it repair and hold
-buffers. The planned size is therefore about 111,000 synthesized and 130,000
-routed cells. The figures of this section are those of the final database
-of commit 0d223c3. ``make size_account``
+At LANES = 4 the block holds about 113,000 synthesized cells and 132,000
+routed cells, besides its 31 macros (112,848 and 132,263 at df7e3bd). The
+requirements estimated 80,000 instances, which was low on two counts. The
+solver alone takes 60,449 synthesized cells (54% of the netlist), 29,545 of
+them in its four lanes, and the layout adds 17% to the synthesized count, most
+of it repair and hold buffers. The planned size is therefore about 111,000
+synthesized and 130,000 routed cells. The tables of this section are those of
+the final database of commit 0d223c3, before the stored COMMIT set of the
+register block added 248 flops and 262 um2. ``make size_account``
 (scripts/size_account.tcl) measures them again from the netlist and stage
 databases of the build and writes build/culebra_tru/size_account.rpt.
 
