@@ -47,15 +47,17 @@ check_outline_bad: $(OUTLINE_DB) scripts/check_outline.tcl
 # ---------------------------------------------------------------- trunk spacing
 # The spacing of the trunks runs in check_rules as part of the trunk-layer
 # check. This shows it failing on a wire of a new net laid one minimum
-# spacing beside the clk root trunk on M6. The target succeeds only if
-# that wire is listed short of the limit exactly once, against that trunk.
+# spacing beside the longest M6 trunk piece of the clock tree's upper nets.
+# The target succeeds only if that wire is listed short of the limit
+# exactly once, against that trunk.
 check_trunk_spacing_bad: $(RULE_DB) $(RULES)
 	@mkdir -p $(LOG_DIR)
 	@if CHECK_CASE=tests/cases/trunk_spacing_bad.tcl CHECK_DB=$(RULE_DB) \
 	    $(LAYOUT) -log $(LOG_DIR)/check_trunk_spacing_bad.log scripts/check_trunk_layers.tcl > /dev/null 2>&1; then \
 	  echo "check_trunk_layers passed a wire one spacing beside a trunk"; exit 1; \
-	elif awk '$$1 == "short" && / wire trunk_spacing_bad / { count++; if ($$3 != "clknet_0_clk") other++ } \
-	    END { exit !(count == 1 && other == 0) }' $(LOG_DIR)/check_trunk_spacing_bad.log; then \
+	elif awk '$$1 == "trunk_spacing_bad:" && $$NF != "" { trunk = $$NF } \
+	    $$1 == "short" && / wire trunk_spacing_bad / { count++; if ($$3 != trunk) other++ } \
+	    END { exit !(trunk != "" && count == 1 && other == 0) }' $(LOG_DIR)/check_trunk_spacing_bad.log; then \
 	  grep -E '^trunk_spacing_bad:|^short .* wire trunk_spacing_bad |^FAIL trunk spacing' \
 	    $(LOG_DIR)/check_trunk_spacing_bad.log; \
 	else echo "check_trunk_layers failed, but not on the added wire alone"; exit 1; fi
