@@ -1,23 +1,185 @@
 .. ======================================================================
 .. release_notes.rst
-.. Releases 1.2, 1.1 and 1.0 of the culebra_tru block
+.. Releases 1.3, 1.2, 1.1 and 1.0 of the culebra_tru block
 .. ======================================================================
 
 =========================
 Culebra-TRU release notes
 =========================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 mends two faults of the APB register block and hands over a
+layout built anew from the mended RTL. Every COMMIT access stores the shadow
+set, so a COMMIT that the four pclk periods after a toggle hold back copies
+the set as it stood at its access, and apb_pready is low while the presetn
+synchronizer holds the pclk registers in reset, so no access completes and
+is dropped then (interface specification, sections 1, 2.5 and 3;
+specification, sections 8.5, 9.1 and 9.2). Release 1.3 is commit 9b2dbd0,
+which committed the record of its clean ``make signoff``. It is tagged v1.3,
+since its release bars passed (section 1.3). Later
+commits add these notes, run records and documents.
+
+The layout keeps the outline of the frozen RTL and carries no engineering
+change. Its hand-off views are written by ``make views_handoff`` into
+build/culebra_tru/views (integration notes, section 4).
+
+1.2 Changes from release 1.2
+----------------------------
+
+The following table lists what changed from release 1.2 and why.
+
+==========================  ===================================================================
+change                      reason and result
+==========================  ===================================================================
+stored COMMIT set           A COMMIT held back by the spacing copied the shadow registers as
+                            they were at the copy, so a later shadow write reached the tile.
+                            commit_set (248 flops) now holds the set of every COMMIT access.
+apb_pready                  Tied high, so accesses completed and were dropped while the pclk
+                            registers were in reset. It is now the presetn synchronizer's
+                            release, and a waiting access phase reloads its read data.
+COMMIT bound                A COMMIT applies to every tile whose first beat is accepted later
+                            than 8 pclk plus 8 clk periods after its access, held-back
+                            COMMITs included.
+testbench                   reset_clk and reset_apb also run held-back COMMITs after each
+                            reset, a COMMIT pair at the least spacing and accesses while
+                            presetn is low; every run checks apb_pready against presetn.
+mutant 98                   a new survivor of the sign-off draw, proved equivalent
+                            (``make mutant_98_equivalent``).
+layout                      built anew from the RTL: trunk stacks try the neighbouring M4
+                            tracks and keep the kit's corner spacing, the scan outputs are
+                            timed with their func budget, chain 16 ends on the pclk flops,
+                            and the floorplan keeps the frozen RTL's outline (run record
+                            "APB registers and release 1.3", section 2).
+det_valid change            not needed: the views of the new layout agree with the block on
+                            every arc. make signoff and the landing checks no longer build
+                            it; its files run at 7b948a4.
+make signoff                one sign-off run, on signoff/culebra_tru.toml, then every own
+                            check.
+documents                   the corrections of interface 2.2 and 3, specification 3.1, 7.8,
+                            8.4 and 8.5, and integration notes 3.
+==========================  ===================================================================
+
+1.3 Sign-off
+------------
+
+The following table lists the whole sign-off runs on which the release
+rests.
+
+==============  ==============================================================  =====================================
+run             command                                                         verdict
+==============  ==============================================================  =====================================
+tenth run       ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` in a    SIGNOFF PASS, 28 checks, record
+                clean clone of df7e3bd with an empty build folder, 119 min      written; every own check passes,
+                after a first start that built the block                        make exits 0
+release-1.3     ``signoff run signoff/culebra_tru.toml --release -j 12``        SIGNOFF PASS, 29 checks, record
+                at the release commit 9b2dbd0, on the build of the tenth        equal in 20 of 20 items
+                run, 111 min
+==============  ==============================================================  =====================================
+
+The record of both is the run record "APB registers and release 1.3",
+section 3, with the output lines in runs/excerpts. The tenth run ended::
+
+    SIGNOFF PASS culebra_tru: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+    sign-off exit 0, own checks exit 0
+
+Its first start was stopped during its sign-off run, because the clone had
+no lock folder beside it and the lock check read N/A, and make was started
+again with the lock in place. It found the build up to date. The flow's
+final netlist, GDS, DEF, LEF and Liberty views equal those of a second build
+of the same inputs on this machine byte for byte (GDS a7d57c88, netlist
+9adb67fc).
+
+The release run ended::
+
+    SIGNOFF PASS culebra_tru: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its record check compared the figures with the row that the tenth run
+wrote and passed 20 of 20 items, and no sign-off row stands in
+signoff/pending, so the release bars found nothing open. Its output lines
+are in runs/excerpts/release-9b2dbd0.txt.
+
+1.4 Figures against release 1.2
+-------------------------------
+
+The following table gives the main figures of release 1.2 (the ninth whole
+run) and of release 1.3 (the tenth).
+
+==============================  =====================  =====================  ==============
+figure                          release 1.2            release 1.3            limit
+==============================  =====================  =====================  ==============
+setup, func SS                  +15.1 ps               +12.5 ps               0
+hold, func FF                   +11.9 ps               +10.2 ps               0
+clk latest, skew, own check     349.3 ps, 40.1 ps      341.1 ps, 44.5 ps      380, 60 ps
+port register skew (SS)         11.3 ps                15.8 ps                30 ps
+static drop, worse rail         2.57%                  2.43% (17.0 mV)        3%
+power on the workload (TT)      270.3 mW               270.3 mW (estimate)    --
+synthesized cells               111,297                112,848                --
+routed cells, cell area         129,903, 19,989.1 um2  132,263, 20,123.3 um2  --
+SLVT share                      16.5%                  11.0%                  25%
+die                             347.004 x 289.980 um   347.004 x 289.980 um   100,550 to 100,700 um2
+views_check (SS, TT, FF)        passes on the change   passes                 2% or 3 ps
+DRC                             0 judged               0 judged               0
+==============================  =====================  =====================  ==============
+
+
+1.5 Open items and known weaknesses
+-----------------------------------
+
+The following row of signoff/pending is the project's own and stays open in
+this release.
+
+======================  ===========================================================================
+row                     item
+======================  ===========================================================================
+placed_setup_slack      Setup after placement misses by 51.5 ps at SS (TNS -0.725 ns). The
+                        routed design meets setup (+12.5 ps at sign-off).
+======================  ===========================================================================
+
+The weaknesses of releases 1.2 and 1.1 (sections 2.6 and 3.5) stand, except
+the det_valid view arcs. Others are these:
+
+* Setup at SS (+12.5 ps) and hold at FF (+10.2 ps) have less margin than in
+  release 1.2.
+* The sign-off testbench cannot see mutants 94, 98 and 109 of its draw. The
+  access runs kill 94 and 109, and 98 is proved equivalent. The second
+  mutant draw and the further DRC draws of release 1.2 were not run on this
+  layout.
+* The rtl check of the sign-off command is not a full proof: 1,025 of its
+  84,925 compare points rest on 20,000 random cycles. The project's own
+  equivalence jobs prove both netlists.
+* A COMMIT at the very edge at which a held-back COMMIT's toggle flips is
+  copied at that edge, so the held set changes together with that toggle.
+  The clk side then loads the later set whole, within the 714 ps bound of
+  the crossing, and the earlier set is never loaded. Software that keeps the
+  4 pclk spacing between access phases can meet this after a reset.
+
+1.6 Rebuilding
+--------------
+
+``make signoff`` builds the block from the RTL and signs it off, then runs
+every own check (section 4.6 lists the other commands). On this machine the
+flow from the RTL to the GDS and the views took about 15 minutes on 8
+threads, the sign-off run 114 minutes on 12 cores, and the own checks
+5 minutes. Earlier sign-off runs held up to 19 GB.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 hands over the block of release 1.1 with one engineering change
 on its routed database: the det_valid change of the specification, section
 15.2. Release 1.2 is commit 7b948a4, which committed the record of the change's
 configuration from its clean ``make signoff``. It is tagged v1.2 once its
-release bars pass on the change's configuration (section 1.3). Later commits
+release bars pass on the change's configuration (section 2.3). Later commits
 add these notes, run records and documents. The layout of the change
 is built by the stage flow/eco_det_valid.tcl from the final database that
 make rebuilds, unchanged, from the RTL and stage scripts of release 1.1. No
@@ -30,7 +192,7 @@ The hand-off views of release 1.2 are those of the change, written by
 ``make eco_handoff`` into build/culebra_tru_eco/views (integration notes,
 section 4.6).
 
-1.2 Changes from release 1.1
+2.2 Changes from release 1.1
 ----------------------------
 
 The following table lists what changed from release 1.1 and why.
@@ -63,12 +225,12 @@ make signoff                builds the release's database and the change, and ru
                             command and the own checks first on the database and then on the
                             change, one after the other.
 survivor tests              own tests for five mutants that the sign-off testbench cannot see
-                            (section 1.5).
+                            (section 2.5).
 landing checks              run the change, its net comparison and bad input, and the
                             equivalence of its netlist with the RTL.
 ==========================  ===================================================================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The following table lists the whole sign-off runs on which the release
@@ -117,7 +279,7 @@ On the change, with frozen 6 of 6 and goals 10 of 10 again::
     levels, faults, record
 
 Every own check of the change passed. The release database's own checks
-passed except the listed view check (section 1.6), so make signoff exited 2.
+passed except the listed view check (section 2.6), so make signoff exited 2.
 Both runs rewrote runs/signoff.csv unchanged. Its output lines are in
 runs/excerpts/signoff-a75d986.txt.
 
@@ -131,7 +293,7 @@ run wrote and passed 20 of 20 items, and no sign-off row stands in
 signoff/pending, so the release bars found nothing open. Its output lines
 are in runs/excerpts/release-7b948a4.txt.
 
-1.4 Figures before and after the change
+2.4 Figures before and after the change
 ---------------------------------------
 
 The following table gives the change's figures before (release 1.1) and
@@ -153,7 +315,7 @@ router violations, DRC                   0, pass                     0, pass
 det_valid cells listed by the report     20 (spread 76.1 / 32.6 ps)  19 (32.7 / 20.0 ps)
 =======================================  ==========================  ==========================
 
-1.5 Deeper draws
+2.5 Deeper draws
 ----------------
 
 On the change's final database the sign-off DRC ran with four other seeds
@@ -166,7 +328,7 @@ mutants_b`` with their bad inputs), and 96 is proved equivalent on the
 sequencer. The behaviour that those tests check is now stated in the
 interface (section 3) and the specification (sections 5.2, 6 and 7.1).
 
-1.6 Open items and known weaknesses
+2.6 Open items and known weaknesses
 -----------------------------------
 
 The following row of signoff/pending is the project's own and stays open in
@@ -183,19 +345,19 @@ views_check             On the views of the release 1.1 database, which make sig
                         pass at every corner.
 ======================  ===========================================================================
 
-The weaknesses of release 1.1 (section 2.5) stand. Others are these:
+The weaknesses of release 1.1 (section 3.5) stand. Others are these:
 
-* The sign-off testbench cannot see the seven mutants of section 1.5; only
+* The sign-off testbench cannot see the seven mutants of section 2.5; only
   the project's own runs see six of them, and the lane clock probe checks
   only the idle cycles.
 * The five DRC draws were not compared window by window, so how much of the
   die they judged together is not known.
 
-1.7 Rebuilding
+2.7 Rebuilding
 --------------
 
 ``make signoff`` builds the release database and the change from the RTL and
-signs off both, one after the other (section 3.6 lists the other commands).
+signs off both, one after the other (section 4.6 lists the other commands).
 ``make eco_det_valid`` applies the change to a built final database in about
 20 seconds of its session, ``make eco_handoff`` writes its views and ``make
 eco_checks`` runs the own checks on it. On this machine the flow and the
@@ -204,18 +366,18 @@ other on 12 cores, the sign-off run took 108 minutes on the release database
 and 103 on the change, and the whole make 230 minutes. Each sign-off run
 holds up to 19 GB.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 hands over the same block as release 1.0 (section 3), with the
 clock trunks drawn by a scripted stage of the flow and every rule check of
 the final layout at zero. Release 1.1 is commit 9e9dad5, which added this
-part of the notes, tagged v1.1 after its release bars passed (section 2.3).
+part of the notes, tagged v1.1 after its release bars passed (section 3.3).
 Later commits add run records, corrections to the documents, a corrected bad
-input of the Vt share check and the SDC of each corner (section 2.5). Its
+input of the Vt share check and the SDC of each corner (section 3.5). Its
 layout is the one built from commit 3d37955. Since 3d37955 only documents, run
 records, the tool notes, the wording of the rows of signoff/pending, one bad
 input of the trunk stage (``make trunk_bad``) and the bad-input logic and log
@@ -226,11 +388,11 @@ file has changed since 3d37955.
 
 The sign-off command gives SIGNOFF PASS on this layout (run S6), and with
 the release bars at 9e9dad5 itself (run R2). The project's own view check
-stays open (section 2.5), so the block is released
+stays open (section 3.5), so the block is released
 with that item listed and is not fully signed off in the project's own
 terms.
 
-2.2 Changes from release 1.0
+3.2 Changes from release 1.0
 ----------------------------
 
 The following table lists what changed from release 1.0 and why.
@@ -263,7 +425,7 @@ bad inputs                  ``make trunk_bad`` shows the trunk stage stopping on
                             input now fails on its two changed arcs beside the listed misses.
 ==========================  ===================================================================
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The following table lists the whole sign-off runs on which the release
@@ -296,7 +458,7 @@ the recorded value. Its last line was::
 No sign-off row stands in signoff/pending, so the release bars found nothing
 open. The landing checks of 9e9dad5 failed at one step, the bad input of the
 Vt share check, which the trunk stage's dont_touch clock gates broke; it was
-corrected after the release (section 2.5).
+corrected after the release (section 3.5).
 
 The hand-off views are not committed. ``make views_handoff`` rebuilds them
 from the routed database. Two clean builds of 3d37955 and the release run
@@ -311,7 +473,7 @@ culebra_tru.gds  e41acabd5125e4407b84f1854a5f24514b2ea1f034e6ead093e028713e257f3
 culebra_tru.lef  30b18be8e88477f04c609cffbbb997e49eee1ad3064c434df117a37ff9b3068e
 ===============  ================================================================
 
-2.4 Targets
+3.4 Targets
 -----------
 
 The following table gives the main targets of the specification and the
@@ -341,10 +503,10 @@ hand-off views               each within 2% or 3 ps of the block    det_valid ar
 ===========================  =====================================  ============================================  ======
 
 Coverage and mutants rest on the same RTL and testbench as in release 1.0
-(section 3.4). The sixth run passed both; its excerpt names the same two
+(section 4.4). The sixth run passed both; its excerpt names the same two
 surviving mutants.
 
-2.5 Open items and known weaknesses
+3.5 Open items and known weaknesses
 -----------------------------------
 
 The following rows of signoff/pending are the project's own and stay open in
@@ -367,7 +529,7 @@ placed_setup_slack      Setup after placement misses by 41.6 ps at SS (TNS -0.42
                         routed design meets setup (+15.1 ps at sign-off).
 ======================  ===========================================================================
 
-The weaknesses of release 1.0 (section 3.5) stand, with the routed cell
+The weaknesses of release 1.0 (section 4.5) stand, with the routed cell
 count now 129,903. The drawn trunk adds one: it follows the tree builder's
 buffers, the plan's spine along the street with buffers placed by script was
 not built, and the drawn trunk wire is 1.59 times the nets' half perimeter
@@ -384,19 +546,19 @@ The following changes were made after release 1.1 and are not part of it:
   The landing checks of 6900479 then passed, 25 steps with one listed miss,
   in 28 minutes (the run record "Release run of release 1.1", section 6).
 
-2.6 Rebuilding
+3.6 Rebuilding
 --------------
 
-The commands of section 3.6 rebuild every result. On this machine the flow
+The commands of section 4.6 rebuild every result. On this machine the flow
 from the RTL to the GDS and the views took about 9 minutes on 8 threads, the
 sixth ``make signoff`` 184 minutes with other runs beside it, and the
 sign-off command 83 minutes alone in the fifth run. ``make trunk_bad`` takes
 about a minute on a built clock tree database.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands over the topography reconstruction unit ``culebra_tru``, a
@@ -412,11 +574,11 @@ script of tools/, and no sign-off configuration, limits or power file has
 changed.
 
 The sign-off command gives SIGNOFF PASS on this layout, with and without the
-release bars, and with the release bars at 7ff614e itself. Three of the project's own checks stay open (section 3.5), so the
+release bars, and with the release bars at 7ff614e itself. Three of the project's own checks stay open (section 4.5), so the
 block is released with those items listed and is not fully signed off in the
 project's own terms.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The following table lists what the release contains.
@@ -454,12 +616,12 @@ culebra_tru.lef  548ed042a96c625d92a3a12037ffd282d0ade909c14a0d7504d3e4983578aa1
 The GDS writer of release 1.0 stamped the write time into the file, so its
 GDS checksum identifies only that one build and not the release: a clean
 rebuild of be9893f gave the same netlist and LEF checksums and a GDS of
-fa35a860. Release 1.1 writes the GDS without time stamps (section 2.2).
+fa35a860. Release 1.1 writes the GDS without time stamps (section 3.2).
 
 The integration notes give the chip team the pin table, clocks, power, static
 drop, scan, resets, SRAMs and the results of each view check.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The following table lists the whole sign-off runs on which the release rests.
@@ -487,7 +649,7 @@ open. The notes of the run on what its checks leave out (a DRC deck run on
 by simulation, typical-only SRAM views) are listed in
 the run record "Release runs of release 1.0".
 
-3.4 Targets
+4.4 Targets
 -----------
 
 The following table gives the main targets of the specification and the
@@ -516,7 +678,7 @@ trunk spacing                trunks double-spaced                   19 of 9,883 
 hand-off views               each within 2% or 3 ps of the block    det_valid falling hold, FF and TT             open
 ===========================  =====================================  ============================================  ======
 
-3.5 Open items and known weaknesses
+4.5 Open items and known weaknesses
 -----------------------------------
 
 The following rows of signoff/pending are the project's own and stay open in
@@ -553,7 +715,7 @@ section 4):
 * The reconstruction error at the defaults is set by integer heights, about
   0.7% of a plane's span.
 
-3.6 Rebuilding
+4.6 Rebuilding
 --------------
 
 Every result rebuilds from a clean checkout. The build folder is build/,

@@ -166,3 +166,17 @@ random cycles; equivalence compares with scan_en at 0, leaving out the 24
 scan outputs; LVS traces metal and vias to the cells' pins, because the kit
 has no device-level deck. The further DRC draws and the second mutant draw
 that release 1.2 ran were not run on this layout.
+
+The release bars ran in the same clone, brought to the release commit
+9b2dbd0 (which adds the record row and no input of the build), on the build
+of the tenth run: ``signoff run signoff/culebra_tru.toml --release -j 12
+--out build/signoff/release13``, from 13:05 to 14:56 (111 minutes), with the
+landing checks run beside it for 26 minutes. The output lines are in
+runs/excerpts/release-9b2dbd0.txt. It ended::
+
+    SIGNOFF PASS culebra_tru: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The record check passed 20 of 20 items against the row of the tenth run,
+and no sign-off row stands in signoff/pending. The tag v1.3 is set at
+9b2dbd0.

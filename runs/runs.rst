@@ -43,6 +43,7 @@ det-valid-eco      7b948a4  release    +15.1            0       +12 FF   0      
 ninth-signoff      a75d986  sign-off   +15.1            0       +12 FF   0         0        19,989.1       129,903
 apb-registers      df7e3bd  drt        +0.5             0       +12 FF   0         0        --             132,262
 apb-registers      df7e3bd  sign-off   +12.5            0       +10 FF   0         0        20,123.3       132,263
+apb-registers      9b2dbd0  release    +12.5            0       +10 FF   0         0        20,123.3       132,263
 =================  =======  =========  ===============  ======  =======  ========  =======  =============  =======
 
 The RTL freeze (rtl-freeze) is recorded in this folder too. It is no run of
@@ -58,5 +59,5 @@ which the sign-off command passed on both the release database and the
 change, recorded in section 5 of the det_valid change record.
 
 The apb-registers rows are the layout of release 1.3, built anew from the
-mended register block, with the flow's own figures after detailed routing
-and those of its tenth whole sign-off run.
+mended register block, with the flow's own figures after detailed routing,
+those of its tenth whole sign-off run and those of its release run.
